@@ -1,0 +1,401 @@
+Interface
+=========
+
+Copernicus-CPS takes the downlink C-plane of one DU port, splits every section
+type 1 section among eight RUs by PRB window, and sends each RU its own
+messages at the deadline tick of their symbol. This document specifies what is
+seen at the ports and in the registers, fully enough to verify the block
+against. Edges are rising edges of ``clk``. "Edge K" is the edge at which a
+signal is sampled, and a transfer on a stream happens at the edge where both
+``tvalid`` and ``tready`` are high.
+
+Ports
+-----
+
+=============== ===== ===== ======================================================
+Port            Width Dir   Description
+=============== ===== ===== ======================================================
+``clk``         1     in    core clock, 1.0625 GHz
+``rst_n``       1     in    reset, active low, may be asserted asynchronously
+``in_tdata``    128   in    ingress data from the eCPRI MAC, byte 0 in bits 7:0
+``in_tkeep``    16    in    ingress byte enables
+``in_tlast``    1     in    last beat of an ingress message
+``in_tvalid``   1     in    ingress beat valid
+``in_tready``   1     out   ingress beat accepted
+``eg_tdata``    128   out   egress data to the RU-side switch, byte 0 in bits 7:0
+``eg_tkeep``    16    out   egress byte enables
+``eg_tlast``    1     out   last beat of an egress message
+``eg_tdest``    4     out   RU index 0 to 7, or 15 for a configuration response
+``eg_tvalid``   1     out   egress beat valid
+``eg_tready``   1     in    egress beat taken by the switch
+``sym_tick``    1     in    one-cycle pulse at the deadline of a symbol
+``sym_num``     16    in    symbol named by the tick, valid with ``sym_tick``
+``scan_en``     1     in    scan shift enable, low in functional operation
+``scan_in``     8     in    scan chain inputs
+``scan_out``    8     out   scan chain outputs
+=============== ===== ===== ======================================================
+
+Both streams follow AXI4-Stream. A beat is 16 bytes, and byte *k* of a beat is
+``tdata[8k+7:8k]``. Every field below is in network byte order, with the most
+significant byte first, so a two-byte field at bytes 2 and 3 has its high byte
+in ``tdata[23:16]``. The symbol number is the concatenation
+{subframeId (4 bits), slotId (6 bits), startSymbolId (6 bits)} of the O-RAN
+common header. Its parity is bit 0 of startSymbolId, which alternates from one
+symbol to the next because a slot has 14 symbols.
+
+The scan ports serve the scan shift mode only. ``scan_out`` is low in
+functional operation.
+
+Ingress messages
+----------------
+
+Every ingress message starts with a header beat. Its first four bytes are the
+eCPRI common header:
+
+====== ================================================================
+Byte   Field
+====== ================================================================
+0      revision (bits 7:4), reserved, concatenation bit (bit 0); ignored
+1      eCPRI message type: 2 (real-time control) or 4 (remote memory access)
+2, 3   payload size; ignored
+====== ================================================================
+
+A message of any other type is dropped whole and counts ``type``. The
+concatenation bit is ignored, so one stream message carries exactly one eCPRI
+message.
+
+C-plane messages
+~~~~~~~~~~~~~~~~
+
+The rest of the header beat of a type 2 message is:
+
+====== ================================================================
+Byte   Field
+====== ================================================================
+4, 5   ecpriRtcid (the DU eAxC ID), which selects the layer
+6, 7   ecpriSeqid; ignored
+8      dataDirection (bit 7), payloadVersion (6:4), filterIndex (3:0)
+9      frameId
+10, 11 symbol number {subframeId, slotId, startSymbolId}
+12     numberOfSections; ignored
+13     sectionType, which must be 1
+14     udCompHdr
+15     reserved
+====== ================================================================
+
+Each following beat holds two sections, the first in bytes 0 to 7 and the
+second in bytes 8 to 15. A section is present when ``tkeep`` bit 0 (first) or
+bit 8 (second) is set, so a last beat with one section has ``tkeep`` =
+0x00ff. A section is eight bytes:
+
+========= ====== =============================================================
+Bits      Width  Field (bit 63 is the first bit of byte 0 of the section)
+========= ====== =============================================================
+63:52     12     sectionId
+51        1      rb
+50        1      symInc
+49:40     10     startPrbc
+39:32     8      numPrbc
+31:20     12     reMask
+19:16     4      numSymbol
+15        1      ef
+14:0      15     beamId
+========= ====== =============================================================
+
+The header of a C-plane message is checked in this order, and the first rule
+that applies decides:
+
+#. sectionType other than 1: the message is dropped and counts ``format``.
+#. ecpriRtcid equal to neither ``du_eaxc_0`` nor ``du_eaxc_1``: the message is
+   dropped and counts ``layer``. A match with ``du_eaxc_0`` gives layer 0, and
+   otherwise layer 1.
+#. The symbol window (below) decides whether the message is admitted, waits,
+   or is dropped and counts ``window``.
+
+A section with ef = 1 ends the message: it and every later section of the
+message are dropped, and the message counts ``format`` once. Sections before it
+are kept. numPrbc = 0 is an empty section, which is accepted and writes
+nothing.
+
+Remote memory access messages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A type 4 message configures the block. Its header beat is:
+
+====== ================================================================
+Byte   Field
+====== ================================================================
+4      Remote Memory Access ID, returned in the response
+5      Read/Write (bits 7:4): 0 read, 1 write, 2 write with no response;
+       Request/Response (bits 3:0): 0 request
+6, 7   Element ID, returned in the response
+8..13  address: the register word, 48 bits
+14, 15 data length in bytes, which must be 16
+====== ================================================================
+
+A write carries its 16 data bytes in the second beat. Beats after the ones
+that a request uses are ignored. A register word is the 16 data bytes read as
+one 128-bit number, with byte 0 as bits 127:120 (written W below).
+
+The request is answered on egress with ``eg_tdest`` = 15, unless it is a write
+with no response that succeeds, or its Request/Response field is not 0 (such a
+message is dropped and counts ``rma_failure`` without a response). The
+response header beat repeats the request's header with these changes:
+
+====== ================================================================
+Byte   Field
+====== ================================================================
+0      0x10
+1      4
+2, 3   payload size: 28 for a read response, 12 otherwise
+5      Request/Response set to 1 (response) or 2 (failure)
+14, 15 data length: 16 for a read response, 0 otherwise
+====== ================================================================
+
+A read response is followed by one data beat that holds the word. Every
+response beat has ``tkeep`` = 0xffff. The request fails, counts
+``rma_failure`` and is answered with a failure header alone when its data
+length is not 16, its Read/Write code is above 2, its address is not in the
+register map, it writes the read-only ID word, or a write ends before its data
+beat.
+
+Requests are carried out in ingress order with respect to each other and to
+the sections around them. A response leaves in the order of its request among
+responses, and in any order relative to C-plane messages.
+
+Registers
+---------
+
+All registers are 128-bit words. A write replaces every writable field of the
+word, and bits that the table does not list read as 0.
+
+============= ====== ======================================================
+Word          Access Contents
+============= ====== ======================================================
+0x000         RO     ID: W[127:96] = 0x43505331, W[95:88] = number of lanes
+0x001         RW     global configuration
+0x010 + r     RW     configuration of RU r, for r = 0 to 7
+0x020         RC     global drop counters
+0x030 + r     RC     counters of RU r, for r = 0 to 7
+0x100 + b     RW     beam map row of DU beam ID b, for b = 0 to 255
+============= ====== ======================================================
+
+An RC word reads its counters, and a write of any data clears all of them.
+Counters are 16 bits wide and stop at 0xffff.
+
+Global configuration (0x001):
+
+============= ====== ======= ================================================
+Field         Bits   Reset   Meaning
+============= ====== ======= ================================================
+du_eaxc_0     127:112 0x0000 DU eAxC ID of layer 0
+du_eaxc_1     111:96  0x0001 DU eAxC ID of layer 1
+carrier_prbs  89:80   273    PRBs of the carrier
+slots         68:64   1      slots per subframe
+============= ====== ======= ================================================
+
+RU configuration (0x010 + r):
+
+============= ====== ======= ================================================
+Field         Bits   Reset   Meaning
+============= ====== ======= ================================================
+ru_eaxc_0     127:112 0      eAxC ID of the RU's layer 0 messages
+ru_eaxc_1     111:96  0      eAxC ID of the RU's layer 1 messages
+window_start  89:80   0      first carrier PRB of the RU's window
+window_length 71:64   0      PRBs in the window; 0 disables the RU, and a
+                             value above 128 acts as 128
+============= ====== ======= ================================================
+
+Beam map row (0x100 + b): W[127-16r : 112-16r] is the entry of RU r, with the
+enable in its top bit and the RU's beam ID in the 15 bits below. Reset does
+not clear the beam map, so it must be written after every reset.
+
+Global counters (0x020), each 16 bits from W[127:112] down:
+
+== =============== =======================================================
+#  Name            Counts
+== =============== =======================================================
+0  ``window``      C-plane messages dropped by the symbol window
+1  ``layer``       C-plane messages with an unknown ecpriRtcid
+2  ``format``      C-plane messages with sectionType other than 1, or cut
+                   short by a section with ef = 1
+3  ``type``        messages of an unknown eCPRI type
+4  ``resync``      messages discarded after a reset
+5  ``rma_failure`` remote memory access requests that failed
+6  ``lost``        table parities cleared at a tick because their symbol was
+                   never ticked
+7  ``overrun``     ticks whose parity was still being sent for an earlier
+                   symbol
+== =============== =======================================================
+
+Counters of RU r (0x030 + r), each 16 bits from W[127:112] down:
+
+== ================= =====================================================
+#  Name              Counts
+== ================= =====================================================
+0  ``late``          sections refused at the table write (the symbol was
+                     already ticked or its table parity was cleared)
+1  ``replaced``      table entries overwritten before they were sent
+2  ``sections_sent`` sections sent to the RU
+3  ``messages_sent`` messages sent to the RU
+== ================= =====================================================
+
+Section processing
+------------------
+
+Each admitted section is offered to every RU. For RU r the section's PRBs
+[startPrbc, startPrbc + numPrbc) are clipped to the carrier [0,
+carrier_prbs) and to the RU's window [window_start, window_start + length),
+where length is window_length capped at 128. Carrier size and windows are the
+values shadowed for the section's table parity (below). An empty result, or a
+beam map entry of the section's beamId with its enable clear, writes nothing
+for that RU.
+
+Otherwise the RU's section table gets, at index (layer, first PRB minus
+window_start), the section with these fields changed:
+
+* startPrbc: the first clipped PRB, counted from window_start, so the RU sees
+  its window as PRBs 0 to length - 1.
+* numPrbc: the number of clipped PRBs, 1 to 128.
+* beamId: the RU's beam ID from the beam map entry.
+* ef: 0.
+
+For example, with RU 3's window at start 128 and length 128, a section with
+startPrbc = 120 and numPrbc = 20 covers carrier PRBs 128 to 139 for RU 3, and is
+sent to RU 3 with startPrbc = 0 and numPrbc = 12.
+
+Two sections of one symbol, layer and RU that clip to the same first PRB meet
+on one table entry: the later one in ingress order replaces the earlier one,
+which is never sent, and ``replaced`` counts it. Sections with different first
+PRBs are both sent, even where they overlap.
+
+Symbol window and ticks
+-----------------------
+
+The block keeps two table parities, even and odd, each holding the sections
+of one symbol. A parity is free, open for a symbol (sections may be written)
+or closed for a symbol (its messages are being sent).
+
+Before the first tick after reset every C-plane message is dropped and counts
+``window``. A tick for symbol T sets next1 = succ(T) and next2 =
+succ(next1). succ steps startSymbolId from 0 to 13, then slotId from 0 to
+``slots`` - 1, then subframeId from 0 to 9, each wrapping to 0 and carrying into
+the next.
+
+Admission
+~~~~~~~~~
+
+A C-plane message for symbol S is decided when its header reaches the front of
+the parser. With P the parity of S:
+
+* S is neither next1 nor next2: dropped, ``window``.
+* P is closed: the message waits at ingress and is decided again later. A
+  tick may meanwhile move the window, and the message is then dropped.
+* P is free: P opens for S, the current carrier size and windows are copied
+  into P's shadow, and the message is admitted.
+* P is open for S: admitted.
+* P is open for another symbol: dropped, ``window``.
+
+An admitted message's header fields (byte 8, frameId and udCompHdr) are kept
+for (P, layer), and the last admitted message of a symbol and layer gives
+them.
+
+Ticks
+~~~~~
+
+``sym_tick`` is ignored while reset is asserted. A tick for symbol T, with P
+the parity of T:
+
+#. advances the window as above;
+#. if P is open for T, closes it, and every RU's builder then sends the
+   sections of P (now, or as soon as it finishes the symbol it is sending);
+#. if P is closed for an earlier symbol, counts ``overrun``, and nothing is
+   sent for T;
+#. clears each parity that is open for a symbol other than T and succ(T)
+   (its sections are discarded and ``lost`` counts once for the parity). A
+   closed parity is never cleared.
+
+A closed parity becomes free when every builder has sent its sections.
+
+A section is sent with the message of a tick when its table write precedes the
+tick, and is otherwise refused and counted as ``late``. Measured at the ports,
+every section of a beat accepted at edge A is sent when the tick is sampled at
+edge A + 7 or later, and is late when the tick is sampled at edge A + 4 or
+earlier. For a tick between these, each section is either sent or counted as
+late, never both. A section is also refused as late when its parity is no
+longer open for the section's symbol at the table write, for example after the
+parity was cleared.
+
+Egress messages
+---------------
+
+At a tick, each RU's builder sends one message for each layer that holds at
+least one section, layer 0 first. A message is a header beat and the sections
+in order of their startPrbc, two to a beat, the first in bytes 0 to 7. A last
+beat with one section has ``tkeep`` = 0x00ff and zeros in bytes 8 to 15; every
+other beat has ``tkeep`` = 0xffff. ``eg_tdest`` is the RU index on every beat
+of the message. The header beat is:
+
+====== ================================================================
+Byte   Field
+====== ================================================================
+0      0x10
+1      2
+2, 3   payload size, 12 + 8 x numberOfSections
+4, 5   ru_eaxc_0 or ru_eaxc_1 of the RU, by layer, read when the message starts
+6      sequence ID of the RU and layer
+7      0x80
+8      byte 8 of the DU header kept for the parity and layer
+9      frameId kept for the parity and layer
+10, 11 the ticked symbol number
+12     numberOfSections, 1 to 128
+13     1
+14     udCompHdr kept for the parity and layer
+15     0
+====== ================================================================
+
+The sequence ID of each RU and layer starts at 0 after reset and increases by
+one, modulo 256, with every message. Messages of one RU leave whole and in
+order. Beats of different ``eg_tdest`` values may interleave, and their order
+is free.
+
+The first beat of a tick's messages is offered on ``eg_tvalid`` by edge K + 8
+for a tick sampled at edge K, when egress is idle and ``eg_tready`` is high.
+The egress stream carries one beat a cycle while ``eg_tready`` is high.
+
+Throughput
+~~~~~~~~~~
+
+Ingress takes one C-plane section beat every two cycles, and egress carries
+one beat a cycle. A symbol of 2 x 128 one-PRB sections that overlap all eight
+windows gives 16 messages of 64 beats and a header each, 1,040 beats in all,
+so it needs 4.06 egress cycles for each ingress section, against the goal of
+1.02 x 8 / 2 = 4.08.
+
+Ingress flow control
+~~~~~~~~~~~~~~~~~~~~
+
+``in_tready`` may be low in any cycle. The block holds a beat back only as
+long as it must: a header beat waits for FIFO space, a C-plane section beat
+until its sections can be written by edge A + 9, and every beat of a message
+whose parity is closed until the parity is free or the message is dropped.
+Remote memory access beats may fill the ingress FIFO.
+
+Reset
+-----
+
+``rst_n`` is the block's only reset, and the block has one clock domain. Its
+assertion and release are both synchronized. With ``rst_n`` first sampled low
+at edge R, ``in_tready`` and ``eg_tvalid`` are low from edge R + 2, and the
+rest of the logic is reset at edge R + 3 and after, so no transfer completes at
+an edge at which the logic behind a port is reset. Reset clears the bitmaps,
+FIFOs, counters, sequence IDs, the symbol window and every register except the
+beam map. ``in_tready`` and ``eg_tvalid`` stay low while reset is asserted.
+
+The first ingress message after a reset is discarded through its
+``in_tlast`` beat and counts ``resync``, since the MAC may be in the middle of
+a message. A DU that resets the block sends a message that it can afford to
+lose first, such as a remote memory access read. An egress message that a
+reset cuts short never gets ``eg_tlast``. The RU-side switch must therefore
+discard a partial message of each ``eg_tdest`` when this block's ``rst_n`` is
+asserted.
