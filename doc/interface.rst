@@ -2,7 +2,7 @@ Interface
 =========
 
 Copernicus-CPS takes the downlink C-plane of one DU port, splits every section
-type 1 section among eight RUs by PRB window, and sends each RU its own
+type 1 section among six RUs by PRB window, and sends each RU its own
 messages at the deadline tick of their symbol. This document specifies what is
 seen at the ports and in the registers, fully enough to verify the block
 against. Edges are rising edges of ``clk``. "Edge K" is the edge at which a
@@ -25,7 +25,7 @@ Port            Width Dir   Description
 ``eg_tdata``    128   out   egress data to the RU-side switch, byte 0 in bits 7:0
 ``eg_tkeep``    16    out   egress byte enables
 ``eg_tlast``    1     out   last beat of an egress message
-``eg_tdest``    4     out   RU index 0 to 7, or 15 for a configuration response
+``eg_tdest``    4     out   RU index 0 to 5, or 15 for a configuration response
 ``eg_tvalid``   1     out   egress beat valid
 ``eg_tready``   1     in    egress beat taken by the switch
 ``sym_tick``    1     in    one-cycle pulse at the deadline of a symbol
@@ -43,8 +43,8 @@ in ``tdata[23:16]``. The symbol number is the concatenation
 common header. Its parity is bit 0 of startSymbolId, which alternates from one
 symbol to the next because a slot has 14 symbols.
 
-The scan ports serve the scan shift mode only. ``scan_out`` is low in
-functional operation.
+The scan ports serve the scan shift mode only. ``scan_out`` carries no
+function outside scan shift.
 
 Ingress messages
 ----------------
@@ -174,9 +174,9 @@ Word          Access Contents
 ============= ====== ======================================================
 0x000         RO     ID: W[127:96] = 0x43505331, W[95:88] = number of lanes
 0x001         RW     global configuration
-0x010 + r     RW     configuration of RU r, for r = 0 to 7
+0x010 + r     RW     configuration of RU r, for r = 0 to 5
 0x020         RC     global drop counters
-0x030 + r     RC     counters of RU r, for r = 0 to 7
+0x030 + r     RC     counters of RU r, for r = 0 to 5
 0x100 + b     RW     beam map row of DU beam ID b, for b = 0 to 255
 ============= ====== ======================================================
 
@@ -203,12 +203,15 @@ ru_eaxc_0     127:112 0      eAxC ID of the RU's layer 0 messages
 ru_eaxc_1     111:96  0      eAxC ID of the RU's layer 1 messages
 window_start  89:80   0      first carrier PRB of the RU's window
 window_length 71:64   0      PRBs in the window; 0 disables the RU, and a
-                             value above 128 acts as 128
+                             value above 128 acts as 128 but reads back
+                             as written
 ============= ====== ======= ================================================
 
 Beam map row (0x100 + b): W[127-16r : 112-16r] is the entry of RU r, with the
-enable in its top bit and the RU's beam ID in the 15 bits below. Reset does
-not clear the beam map, so it must be written after every reset.
+enable in its top bit and the RU's beam ID in the 15 bits below. The row holds
+eight entries, and those of RUs 6 and 7 are stored and read back but not
+used. Reset does not clear the beam map, so it must be written after every
+reset.
 
 Global counters (0x020), each 16 bits from W[127:112] down:
 
@@ -251,7 +254,8 @@ values shadowed for the section's table parity (below). An empty result, or a
 beam map entry of the section's beamId with its enable clear, writes nothing
 for that RU.
 
-Otherwise the RU's section table gets, at index (layer, first PRB minus
+The beam map row is addressed by bits 7:0 of beamId, and bits 14:8 are
+ignored. Otherwise the RU's section table gets, at index (layer, first PRB minus
 window_start), the section with these fields changed:
 
 * startPrbc: the first clipped PRB, counted from window_start, so the RU sees
@@ -309,13 +313,16 @@ the parity of T:
 #. advances the window as above;
 #. if P is open for T, closes it, and every RU's builder then sends the
    sections of P (now, or as soon as it finishes the symbol it is sending);
-#. if P is closed for an earlier symbol, counts ``overrun``, and nothing is
-   sent for T;
+#. if P is closed, because its messages of an earlier symbol are still being
+   sent, counts ``overrun``, and nothing is sent for T;
 #. clears each parity that is open for a symbol other than T and succ(T)
    (its sections are discarded and ``lost`` counts once for the parity). A
    closed parity is never cleared.
 
-A closed parity becomes free when every builder has sent its sections.
+A closed parity becomes free when every builder has read its last section
+from the table, a few cycles before the last beat leaves the port. A tick of
+that parity near the end of its messages may therefore count ``overrun`` or
+find it free.
 
 A section is sent with the message of a tick when its table write precedes the
 tick, and is otherwise refused and counted as ``late``. Measured at the ports,
@@ -324,7 +331,11 @@ edge A + 7 or later, and is late when the tick is sampled at edge A + 4 or
 earlier. For a tick between these, each section is either sent or counted as
 late, never both. A section is also refused as late when its parity is no
 longer open for the section's symbol at the table write, for example after the
-parity was cleared.
+parity was cleared. ``late`` counts only a section that the RU would have
+written, so a section whose clip is empty or whose beam map entry is disabled
+is never late. Where a refused section was clipped with the shadow of a
+parity that was meanwhile cleared and opened again, whether it counts is
+free.
 
 Egress messages
 ---------------
@@ -367,10 +378,10 @@ Throughput
 ~~~~~~~~~~
 
 Ingress takes one C-plane section beat every two cycles, and egress carries
-one beat a cycle. A symbol of 2 x 128 one-PRB sections that overlap all eight
-windows gives 16 messages of 64 beats and a header each, 1,040 beats in all,
-so it needs 4.06 egress cycles for each ingress section, against the goal of
-1.02 x 8 / 2 = 4.08.
+one beat a cycle. A symbol of 2 x 128 one-PRB sections that overlap all six
+windows gives 12 messages of 64 beats and a header each, 780 beats in all, so
+it needs 3.05 egress cycles for each ingress section, against the goal of
+1.02 x 6 / 2 = 3.06.
 
 Ingress flow control
 ~~~~~~~~~~~~~~~~~~~~
@@ -386,8 +397,8 @@ Reset
 
 ``rst_n`` is the block's only reset, and the block has one clock domain. Its
 assertion and release are both synchronized. With ``rst_n`` first sampled low
-at edge R, ``in_tready`` and ``eg_tvalid`` are low from edge R + 2, and the
-rest of the logic is reset at edge R + 3 and after, so no transfer completes at
+at edge R, ``in_tready`` and ``eg_tvalid`` are low from edge R + 3, and the
+rest of the logic is reset at edge R + 4 and after, so no transfer completes at
 an edge at which the logic behind a port is reset. Reset clears the bitmaps,
 FIFOs, counters, sequence IDs, the symbol window and every register except the
 beam map. ``in_tready`` and ``eg_tvalid`` stay low while reset is asserted.

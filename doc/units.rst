@@ -3,7 +3,7 @@ Units
 
 The block is one flat level, ``cps_top``. Its units and the signals between
 them are fixed here, so that each unit can be written and tested on its own.
-Widths use ``LANES`` (8) and the types of ``cps_pkg``.
+Widths use ``LANES`` (6) and the types of ``cps_pkg``.
 
 Front and back
 --------------
@@ -112,16 +112,16 @@ registers it, and its output drives the gate with no logic between. While
 reset is asserted, and for one cycle after, every enable is forced on.
 ``scan_en`` drives the test enable of every gate.
 
-===== ==================================== ====================================
-Index Domain                               Request from
-===== ==================================== ====================================
-0     ingress FIFO, bypass and parser      ingress and parser
-1     configuration registers and counters config
-2     beam map and ``bcast_*`` registers   beam map
-3+r   lane r                               lane r
-11+r  bitmap, builder and tables of RU r   builder r
-19    egress                               egress
-===== ==================================== ====================================
+=============== ==================================== ====================
+Index           Domain                               Request from
+=============== ==================================== ====================
+0               ingress FIFO, bypass and parser      ingress and parser
+1               configuration registers and counters config
+2               beam map and ``bcast_*`` registers   beam map
+3 + r           lane r                               lane r
+3 + LANES + r   bitmap, builder and tables of RU r   builder r
+3 + 2 x LANES   egress                               egress
+=============== ==================================== ====================
 
 The input register, ``in_tready``, the tick input, the symbol timer, the
 counter event capture, the enable flops and the reset synchronizer are on the
