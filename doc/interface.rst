@@ -181,7 +181,9 @@ Word          Access Contents
 ============= ====== ======================================================
 
 An RC word reads its counters, and a write of any data clears all of them.
-Counters are 16 bits wide and stop at 0xffff.
+Counters are 16 bits wide and stop at 0xffff. An event that lands at the edge
+of the clear may be lost, and a count may lag its event by a few cycles, so
+counters are exact only when read with ingress and egress idle.
 
 Global configuration (0x001):
 
