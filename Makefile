@@ -1,0 +1,126 @@
+THREADS ?= 4
+export THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build/cps
+SIGNOFF := signoff run signoff/cps.toml -j $(THREADS)
+OPENROAD := openroad -no_splash -exit -threads $(THREADS)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETTINGS := flow/settings.tcl
+SDC := constraints/cps_func.sdc constraints/cps_shift.sdc
+
+# a stage reruns only when the content of its inputs changes. Each stage keeps the sha256 of its
+# inputs, and the file is rewritten only when a sum differs, so make sees a new date only then.
+hash_inputs = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# stage scripts read CPS_IN and write CPS_OUT, with their reports and log beside it
+run_stage = CPS_IN=$< CPS_OUT=$@ CPS_REPORTS=$(@D) $(OPENROAD) -log $(@D)/log.txt
+
+.PHONY: all synth floorplan power place cts route final views signoff test bench early check-floorplan
+.DELETE_ON_ERROR:
+
+all: final
+
+synth: $(BUILD)/synth/cps.v
+floorplan: $(BUILD)/floorplan/cps.odb
+power: $(BUILD)/power/cps.odb
+place: $(BUILD)/place/cps.odb
+cts: $(BUILD)/cts/cps.odb
+route: $(BUILD)/route/cps.odb
+final: $(BUILD)/final/cps.odb
+views: $(BUILD)/views/cps.lef
+
+# synthesis
+$(BUILD)/synth/inputs.sha256: design.json $(RTL) flow/synth.tcl $(SETTINGS) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/synth/cps.v: $(BUILD)/synth/inputs.sha256
+	CPS_OUT=$@ CPS_REPORTS=$(@D) yosys -q -l $(@D)/log.txt -c flow/synth.tcl
+
+# floorplan
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/cps.v flow/floorplan.tcl flow/scan_swap.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/floorplan/cps.odb: $(BUILD)/synth/cps.v $(BUILD)/floorplan/inputs.sha256
+	$(run_stage) flow/floorplan.tcl
+
+# power grid
+$(BUILD)/power/inputs.sha256: $(BUILD)/floorplan/cps.odb flow/power_grid.tcl $(SETTINGS) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/power/cps.odb: $(BUILD)/floorplan/cps.odb $(BUILD)/power/inputs.sha256
+	$(run_stage) flow/power_grid.tcl
+
+# placement with scan and spare cells
+$(BUILD)/place/inputs.sha256: $(BUILD)/power/cps.odb flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/place/cps.odb: $(BUILD)/power/cps.odb $(BUILD)/place/inputs.sha256
+	$(run_stage) flow/place.tcl
+
+# clock tree
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/cps.odb flow/cts.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/cts/cps.odb: $(BUILD)/place/cps.odb $(BUILD)/cts/inputs.sha256
+	$(run_stage) flow/cts.tcl
+
+# routing
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/cps.odb flow/route.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/route/cps.odb: $(BUILD)/cts/cps.odb $(BUILD)/route/inputs.sha256
+	$(run_stage) flow/route.tcl
+
+# fill, final database and gds
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/cps.odb flow/final.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/final/cps.odb: $(BUILD)/route/cps.odb $(BUILD)/final/inputs.sha256
+	$(run_stage) flow/final.tcl
+
+# hand-off views
+$(BUILD)/views/inputs.sha256: $(BUILD)/final/cps.odb flow/views.tcl flow/views_timing.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/views/cps.lef: $(BUILD)/final/cps.odb $(BUILD)/views/inputs.sha256
+	$(run_stage) flow/views.tcl
+
+# sign-off
+# the command and the project's own checks both run, and either one failing fails the target
+signoff: final views
+	rm -f $(BUILD)/signoff.failed
+	$(SIGNOFF) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory own-checks || touch $(BUILD)/signoff.failed
+	test ! -e $(BUILD)/signoff.failed
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+early: place
+	$(SIGNOFF) --early $(BUILD)/place/cps.odb --out $(BUILD)/signoff-early
+
+check-floorplan: place
+	CPS_IN=$(BUILD)/place/cps.odb CPS_REPORTS=$(BUILD)/place $(OPENROAD) scripts/check_floorplan.tcl
+
+# continuous integration
+# each step runs even when an earlier one failed, and the last line counts them
+TEST_STEPS := bench synth place early check-floorplan
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+FORCE:
+
+include mk/own_checks.mk
