@@ -1,0 +1,113 @@
+set block [ord::get_db_block]
+
+# Every chain shares the one clk root. In shift the clock gates pass every
+# edge (their SE is scan_en) and the tree builder balances gated and free
+# branches, so a hop between gated domains is an ordinary hold check that
+# hold repair covers. No lockup latches are inserted.
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# slices of a list sorted on one coordinate, equal in count to within one
+proc split_even {items parts} {
+  set count [llength $items]
+  set slices {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    lappend slices [lrange $items $first $last]
+  }
+  return $slices
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [centre_of $inst] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+if {[llength $flops] < $scan_chains} {
+  error "only [llength $flops] scan flops"
+}
+
+# chain order
+# Chain i takes the i-th strip of the die from the west, with as many flops
+# as every other strip. Inside it the chain snakes down and up an even
+# number of columns, so it starts and ends at the north edge beside its ports.
+set chains {}
+foreach strip [split_even [lsort -integer -index 1 $flops] $scan_chains] {
+  set columns [expr {2 * max(1, int(round(sqrt([llength $strip]) / 12.0)))}]
+  set order {}
+  set column 0
+  foreach part [split_even [lsort -integer -index 1 $strip] $columns] {
+    if {$column % 2 == 0} {
+      set part [lsort -integer -decreasing -index 2 $part]
+    } else {
+      set part [lsort -integer -index 2 $part]
+    }
+    foreach flop $part {
+      lappend order [lindex $flop 0]
+    }
+    incr column
+  }
+  lappend chains $order
+}
+
+# stitch
+set report [open $reports/scan_chains.txt w]
+puts $report "chain flops domains first last"
+set chain 0
+foreach order $chains {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set domains [dict create]
+  foreach flop $order {
+    set input [$flop findITerm SI]
+    $input disconnect
+    $input connect $net
+    set net [[$flop findITerm QN] getNet]
+    dict set domains [[[$flop findITerm CLK] getNet] getName] 1
+  }
+
+  # The port leaves the tie-off that held it low in the netlist. After
+  # remove_buffers that can be a tie net shared with other constant pins.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$old ne "NULL"} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+
+  puts $report "$chain [llength $order] [dict size $domains] [[lindex $order 0] getName] [[lindex $order end] getName]"
+  incr chain
+}
+close $report
+
+# tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE} [[$inst getMaster] getName]]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    odb::dbInst_destroy $inst
+  }
+}
