@@ -149,11 +149,13 @@ them to the chains.
 Floorplan
 ---------
 
-Macros are 16 fakeram_256x64 (16.72 x 42.0 um), one fakeram_256x128 (16.72 x
-84.0 um) and two fakeregfile_128x64 (8.36 x 33.6 um), 13,202 um2 in all.
-Their signal pins lie on one vertical M4 edge, so they are placed in R0 or MY
-only. The outline is a rectangle twice as wide as it is tall, sized for 54%
-starting utilization of cells and macros over the core.
+Macros are 12 fakeram_256x64 (16.72 x 42.0 um), one fakeram_256x128 (16.72 x
+84.0 um) and two fakeregfile_128x64 (8.36 x 33.6 um), 10,393 um2 in all. Their
+signal pins lie on one vertical M4 edge, so they are placed in R0 or MY only.
+The outline is a rectangle twice as wide as it is tall, sized so that cells
+and macros fill 54% of the core at the start. The floorplan stage computes it
+from the measured area of the netlist after the scan swap and writes the
+figures to its report.
 
 ========= ===================================================================
 Region    Contents
@@ -161,8 +163,8 @@ Region    Contents
 west      input register along the west pins, the two FIFO regfiles stacked at
           mid height with pins facing east, parser and configuration, the beam
           map at mid height with pins facing east
-slices    four columns. Each holds a north slice (RU 0 to 3) and a south slice
-          (RU 4 to 7)
+slices    three columns. Each holds a north slice (RU 0 to 2) and a south slice
+          (RU 3 to 5)
 east      egress merge and output register along the east pins
 ========= ===================================================================
 
@@ -170,10 +172,12 @@ Each slice is a pair of table SRAMs flush with the north or south core edge,
 the even table in MY and the odd table in R0, with their pin edges facing a
 channel between them. The lane, bitmap and builder of the slice sit in that
 channel and in the adjacent half of the middle band, which also carries the
-broadcast trunk and the builders' outputs to the column nodes. A column is
-16.72 + 15 + 16.72 = 48.4 um of macros and channel, and columns stand 2 um
-apart, so four columns take about 202 um. Width that the outline adds beyond
-that goes to the channels. Halos are 2 um on the non-pin edges and 5 um on
+broadcast trunk and the builders' outputs to the column nodes. Column node c
+merges RU c and RU c + 3. A column is 16.72 + channel + 16.72 um wide, and
+columns stand 2 um apart. The west region takes the input strip (10 um), the
+FIFO (8.36 um), the beam map (16.72 um) and their halos, and the east region
+20 um. Every micrometre of width that remains goes to the three channels,
+which must be at least 15 um. Halos are 2 um on the non-pin edges and 5 um on
 the pin edge.
 
 Power grid

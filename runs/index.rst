@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at the SS corner with ideal clocks
+before the clock tree, with 5% derates, 10% on the SRAMs and 28 ps of setup
+uncertainty. Overflow is the global-route estimate at placement. A record of
+each run that decided something follows the table.
+
+===== =========== ================ ======== ============ ======== ========== ===== ==================
+Run   Commit      Stage reached    WNS (ps) TNS (ps)     Hold (ps) Overflow  DRC   Area (um2)
+===== =========== ================ ======== ============ ======== ========== ===== ==================
+s1    before      synthesis        n/a      n/a          n/a      n/a        n/a   9,891 cells, 8 lanes
+      c612438
+s2    4420558     synthesis        n/a      n/a          n/a      n/a        n/a   7,830 cells, 6 lanes
+p0    before      placement        -560.2   -641,807     n/a      n/a        n/a   14,549 placed, 8 lanes
+      c612438
+p1    f380acb     placement        -9.9     -163.4       +9.5     6,588      n/a   11,300 placed, 19,218
+                                                                                   with macros
+===== =========== ================ ======== ============ ======== ========== ===== ==================
+
+.. toctree::
+
+   s1_lane_count
+   p0_eight_lane_trial
+   p1_six_lane_placement
