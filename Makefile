@@ -96,7 +96,7 @@ signoff: final views
 	test ! -e $(BUILD)/signoff.failed
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 early: place
 	$(SIGNOFF) --early $(BUILD)/place/cps.odb --out $(BUILD)/signoff-early
