@@ -192,6 +192,34 @@ pins and stack up to M8.
 
 Static drop must stay at or below 2% of 0.7 V (14 mV) on each rail, with 2.5
 mW for each 256x64, 4 mW for the 256x128 and 2 mW for each 128x64 SRAM.
+Two thirds of it, 9.33 mV, is spent on the rails and their via stacks, and the
+rest is kept for the standard-cell power, which is an estimate (40 mW) until
+the workload gives its figure.
+
+========================================= ========= ===============
+Load                                      Power     Current at 0.7 V
+========================================= ========= ===============
+12 x fakeram_256x64 at 2.5 mW             30 mW     42.9 mA
+1 x fakeram_256x128 at 4 mW               4 mW      5.7 mA
+2 x fakeregfile_128x64 at 2 mW            4 mW      5.7 mA
+standard cells (estimate)                 40 mW     57.1 mA
+========================================= ========= ===============
+
+The M1 and M2 rails of one net are joined along their length, 0.018 um wide
+each, so with 1.268 and 0.832 ohm per square a rail has r = 27.9 ohm/um. The
+cells draw 57.1 mA over about 19,900 um2 of rows, and each rail feeds 0.54 um
+of row height. With the density doubled for locally dense placement, a rail
+carries j = 3.10 uA for each micrometre. A rail fed by via stacks P apart
+drops j r P^2 / 8 at its middle, and each stack of about R = 20 ohm carries
+j P, so
+
+    j r P^2 / 8 + j P R <= 9.33 mV  gives  P <= 26.7 um.
+
+The power-grid stage computes this bound from the rows of the database and
+places 1.6 um M9 strap pairs over the middle of every SRAM, inside every row
+segment that no pair crosses, and between any two pairs further apart than
+the bound. The six-lane floorplan gets 13 pairs (run p1). The drop itself is
+measured by the sign-off command on the routed database.
 
 Verification
 ------------
