@@ -40,8 +40,26 @@ The global-route estimate at placement left 6,588 overflowed gcell edges,
 almost all on M3, in gcells whose vertical capacity is zero. Those lie under
 the supply via stacks and beside the SRAM pin edges, and the ``scan_en`` net,
 which still has a fanout of 11,705 with no buffer tree, crosses most of them.
+The report of that estimate (``global_route -allow_congestion``):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              696118        220090           31.62%             0 /  2 / 335
+   M3              842230        284393           33.77%             0 /  7 / 6215
+   M4              715846        194073           27.11%             0 /  1 /  4
+   M5              699869         35810            5.12%             0 /  2 / 32
+   M6              682253         61445            9.01%             0 /  0 /  0
+   M7              616909          1453            0.24%             0 /  1 /  2
+   Total          4253225        797264           18.74%             0 / 13 / 6588
+
 This was not routed further. It is the first thing to fix before the clock
 tree and routing stages.
 
 .. image:: pictures/placement_p1.png
    :width: 600
+
+No RTL path was changed for this run. The paths that run p0 showed are being
+shortened for margin ahead of the clock tree (registered egress grant, a
+one-hot table index, a registered admission decision), but those changes have
+not yet passed the testbench and are not part of this run.
