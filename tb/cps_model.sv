@@ -353,6 +353,10 @@ package cps_model_pkg;
     int last_egress_edge;
     int late_seen;
 
+    // section bits seen at 1 and at 0 on egress, by RU and half of the beat
+    logic [63:0] bits_one[MAX_LANES][2];
+    logic [63:0] bits_zero[MAX_LANES][2];
+
     function new();
       verbose = 1'b0;
       lanes = 0;
@@ -366,6 +370,10 @@ package cps_model_pkg;
       ticks_seen = 0;
       last_egress_edge = 0;
       late_seen = 0;
+      foreach (bits_one[r, h]) begin
+        bits_one[r][h] = '0;
+        bits_zero[r][h] = '0;
+      end
       for (int b = 0; b < BEAM_ROWS; b++) begin
         beam_rows[b] = '0;
         beam_known[b] = 1'b0;
@@ -1150,6 +1158,8 @@ package cps_model_pkg;
       end
       for (int i = 0; i < count; i++) begin
         words.push_back(beat_section(beats.data[1 + i / 2], i % 2));
+        bits_one[ru][i % 2] |= words[i];
+        bits_zero[ru][i % 2] |= ~words[i];
       end
       if (count % 2 == 1 && beats.data[total-1][127:64] != '0) begin
         fail($sformatf("RU %0d last beat with one section has data in bytes 8 to 15", ru));

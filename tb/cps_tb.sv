@@ -66,6 +66,10 @@ module cps_tb;
   int egress_beats = 0;
   int message_beats = 0;
 
+  // section bits that every RU must send at 0 and at 1 in the workload: the fields
+  // passed through and the beam ID
+  localparam logic [63:0] VARIED_BITS = 64'hfffc_0000_ffff_7fff;
+
   // stimulus state
   int eg_ready_percent = 100;
   int ingress_gap_percent = 0;
@@ -74,6 +78,7 @@ module cps_tb;
   int accept_edges[$];
   int rma_id = 0;
   int beams_used[$];
+  int beat_gaps[$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -166,7 +171,14 @@ module cps_tb;
   endtask
 
   task automatic send_beat(logic [127:0] data, logic [15:0] keep, bit last);
-    if (ingress_gap_percent > 0 && $urandom_range(99) < ingress_gap_percent) begin
+    int gap;
+    if (beat_gaps.size() > 0) begin
+      gap = beat_gaps.pop_front();
+      if (gap > 0) begin
+        in_tvalid = 1'b0;
+        wait_cycles(gap);
+      end
+    end else if (ingress_gap_percent > 0 && $urandom_range(99) < ingress_gap_percent) begin
       in_tvalid = 1'b0;
       wait_cycles($urandom_range(3, 1));
     end
@@ -185,7 +197,24 @@ module cps_tb;
     in_tvalid = 1'b0;
   endtask
 
+  // fields that the block passes through unchanged: sectionId, rb, symInc, reMask,
+  // numSymbol, and the beamId bits above the beam map address
+  function automatic logic [63:0] vary_section(logic [63:0] word);
+    word[63:50] = 14'($urandom);
+    word[31:16] = 16'($urandom);
+    word[14:8] = 7'($urandom);
+    return word;
+  endfunction
+
   task automatic send_message(stream_message message);
+    if (beat_byte(message.data[0], 1) == 8'h02) begin
+      for (int i = 1; i < message.data.size(); i++) begin
+        for (int half = 0; half < 2; half++) begin
+          message.data[i] = set_section(message.data[i], half,
+                                        vary_section(beat_section(message.data[i], half)));
+        end
+      end
+    end
     accept_edges.delete();
     for (int i = 0; i < message.data.size(); i++) begin
       send_beat(message.data[i], message.keep[i], message.last[i]);
@@ -331,11 +360,11 @@ module cps_tb;
   endfunction
 
   // entry of RU r: enable bit, then its beam ID
-  function automatic logic [127:0] beam_word(int beam, logic [MAX_LANES-1:0] enables);
+  function automatic logic [127:0] beam_word(logic [MAX_LANES-1:0] enables);
     logic [127:0] word;
     word = '0;
     for (int r = 0; r < MAX_LANES; r++) begin
-      word[127-16*r -: 16] = {enables[r], 15'(16'h0100 * (beam % 64) + 16'h0010 * r + 1)};
+      word[127-16*r -: 16] = {enables[r], 15'($urandom)};
     end
     return word;
   endfunction
@@ -352,9 +381,15 @@ module cps_tb;
     rma_write(48'h010 + 48'(ru), ru_word(ru_eaxc_of(ru, 0), ru_eaxc_of(ru, 1), start, length));
   endtask
 
+  // rows two apart get complementary beam IDs, so that sections which alternate
+  // between them send every beam ID bit at 0 and at 1 in both halves of a beat
   task automatic write_beams(int first, int count);
-    for (int b = first; b < first + count; b++) begin
-      rma_write(48'h100 + 48'(b), beam_word(b, '1));
+    logic [127:0] rows[$];
+    logic [127:0] word;
+    for (int i = 0; i < count; i++) begin
+      word = (i < 2) ? beam_word('1) : rows[i-2] ^ {8{16'h7fff}};
+      rows.push_back(word);
+      rma_write(48'h100 + 48'(first + i), word);
     end
   endtask
 
@@ -421,7 +456,8 @@ module cps_tb;
 
   task automatic send_cplane(logic [15:0] symbol, int layer, logic [63:0] sections[$],
                              logic [7:0] frame = 8'h00);
-    send_message(cplane_message(model.du_eaxc[layer], symbol, sections, 8'h90, frame, 8'h00));
+    send_message(cplane_message(model.du_eaxc[layer], symbol, sections, 8'($urandom), frame,
+                                8'($urandom)));
   endtask
 
   task automatic send_prbs(logic [15:0] symbol, int layer, int first, int count, int beams = 4);
@@ -438,6 +474,7 @@ module cps_tb;
     int first_tick;
     int total_sections;
     real figure;
+    logic [63:0] missing;
     cycle_limit = 12000;
     setup_reset();
     configure_full_overlap();
@@ -480,6 +517,15 @@ module cps_tb;
     if (model.sent_total(COUNT_SECTIONS_SENT) != total_sections * model.lanes) begin
       model.fail($sformatf("%0d sections sent, expected %0d", model.sent_total(COUNT_SECTIONS_SENT),
                            total_sections * model.lanes));
+    end
+    for (int r = 0; r < model.lanes; r++) begin
+      for (int half = 0; half < 2; half++) begin
+        missing = VARIED_BITS & ~(model.bits_one[r][half] & model.bits_zero[r][half]);
+        if (missing != '0) begin
+          model.fail($sformatf("bench fault: RU %0d never sent section bits %h at both values in half %0d",
+                               r, missing, half));
+        end
+      end
     end
     $display("FIGURE lanes %0d", model.lanes);
     $display("FIGURE overlap_section_cycles %0.4f", figure);
@@ -542,7 +588,7 @@ module cps_tb;
 
     // write with no response, rewritten and read back
     rma_request(4'd2, 48'h013, ru_word(16'h1234, 16'h5678, 200, 140));
-    rma_request(4'd2, 48'h1a5, beam_word(5, 8'h5a));
+    rma_request(4'd2, 48'h1a5, beam_word(8'h5a));
     rma_request(4'd2, 48'h001, global_word(16'h0b00, 16'h0b01, 100, 3));
     rma_read(48'h013);
     rma_read(48'h1a5);
@@ -598,6 +644,20 @@ module cps_tb;
       write_window(r, 16 * r, 64);
     end
     write_beams(0, 4);
+
+    // failed requests to rows in use leave them as they were, although the last
+    // write before them carried other data
+    rma_write(48'h1f0, beam_word('1));
+    rma_request(4'd1, 48'h101, beam_word('1), 16'd8);
+    rma_request(4'd1, 48'h102, '0, 16'd16, 1'b0);
+    rma_request(4'd2, 48'h102, '0, 16'd16, 1'b0);
+    rma_request(4'd3, 48'h100, beam_word('1));
+    rma_request(4'd2, 48'h103, beam_word('1), 16'd32);
+    rma_request(4'd1, 48'h101, beam_word('1), 16'd16, 1'b1, 4'd1);
+    rma_request(4'd1, 48'h1_0100, beam_word('1));
+    for (int b = 0; b < 4; b++) begin
+      rma_read(48'h100 + 48'(b));
+    end
     wait_responses();
     send_tick(make_symbol(2, 0, 5));
     wait_cycles(3);
@@ -615,13 +675,94 @@ module cps_tb;
     check_counters();
   endtask
 
+  // beats that meet in the bypass register and the fifo
+  task automatic flow_patterns(logic [15:0] symbol);
+    logic [63:0] sections[$];
+
+    // a header straight after a section beat, and the reverse
+    one_prb_sections(sections, 0, 6, 8);
+    send_cplane(symbol, 0, sections, 8'h71);
+    rma_read(48'h001);
+    rma_write(48'h1f1, beam_word('1));
+    one_prb_sections(sections, 10, 5, 8);
+    send_cplane(symbol, 1, sections, 8'h72);
+    rma_request(4'd0, 48'h010, '0, 16'd16, 1'b0, 4'd0, 3);
+    one_prb_sections(sections, 20, 8, 8);
+    send_cplane(symbol, 0, sections, 8'h73);
+    send_message(cplane_message(16'h7777, symbol, sections));
+    one_prb_sections(sections, 30, 3, 8);
+    send_cplane(symbol, 1, sections, 8'h74);
+
+    // one-cycle gaps
+    beat_gaps = '{0, 1, 1, 0, 1, 1, 1};
+    one_prb_sections(sections, 40, 11, 8);
+    send_cplane(symbol, 0, sections, 8'h75);
+    beat_gaps = '{1, 1, 1, 0, 1};
+    rma_write(48'h1f2, beam_word('1));
+    rma_read(48'h1f2);
+    one_prb_sections(sections, 52, 4, 8);
+    send_cplane(symbol, 1, sections, 8'h76);
+
+    // a message cut by ef = 1 with its rest back to back, then the next message
+    one_prb_sections(sections, 60, 12, 8);
+    sections[4][15] = 1'b1;
+    send_cplane(symbol, 0, sections, 8'h77);
+    one_prb_sections(sections, 80, 6, 8);
+    send_cplane(symbol, 1, sections, 8'h78);
+    one_prb_sections(sections, 90, 10, 8);
+    sections[3][15] = 1'b1;
+    send_cplane(symbol, 1, sections, 8'h79);
+    rma_read(48'h000);
+
+    // a message dropped whole, then one admitted straight after it
+    one_prb_sections(sections, 100, 8, 8);
+    send_cplane(symbol_after(symbol, 3), 0, sections, 8'h7a);
+    send_cplane(symbol, 0, sections, 8'h7b);
+
+    // configuration beats queued behind a stalled response, then sections behind them
+    eg_ready_percent = 0;
+    fork
+      begin
+        repeat (6) begin
+          rma_read(48'h000);
+        end
+        one_prb_sections(sections, 110, 10, 8);
+        send_cplane(symbol, 1, sections, 8'h7c);
+      end
+      begin
+        wait_cycles(60);
+        eg_ready_percent = 100;
+      end
+    join
+
+    // the fifo filled to its limit in the same way, then drained with a c-plane header
+    // waiting at its end and nothing else arriving
+    eg_ready_percent = 0;
+    fork
+      begin
+        repeat (4) begin
+          rma_read(48'h001);
+        end
+        rma_request(4'd0, 48'h000, '0, 16'd16, 1'b0, 4'd0, 140);
+        one_prb_sections(sections, 124, 4, 8);
+        send_cplane(symbol, 0, sections, 8'h7d);
+      end
+      begin
+        wait_cycles(250);
+        eg_ready_percent = 100;
+      end
+    join
+    tick_at(last_accept_edge + 10, symbol);
+    wait_quiet();
+  endtask
+
   // store budget, ingress rate and the first beat after a long idle
   task automatic test_admission();
     logic [15:0] symbol;
     logic [63:0] sections[$];
     int first_edge;
     int span;
-    int ticks[5];
+    int ticks[6];
     cycle_limit = 9000;
     setup_reset();
     write_global(273, 1);
@@ -634,9 +775,10 @@ module cps_tb;
     send_tick(symbol);
     wait_cycles(5);
 
-    // a tick at A + 10, A + 7 and A + 4 after a two-section beat, then the open cases
-    ticks = '{10, 7, 4, 5, 6};
-    for (int i = 0; i < 5; i++) begin
+    // a tick at A + 10, A + 7 and A + 4 after a two-section beat, A + 4 for both
+    // parities, then the open cases
+    ticks = '{10, 7, 4, 4, 5, 6};
+    for (int i = 0; i < 6; i++) begin
       symbol = symbol_after(symbol, 1);
       sections.delete();
       sections.push_back(make_section(10 + i, 20 + 5 * i, 30, i));
@@ -665,6 +807,8 @@ module cps_tb;
     end
     tick_at(last_accept_edge + 10, symbol);
     wait_quiet();
+    symbol = symbol_after(symbol, 1);
+    flow_patterns(symbol);
 
     // first beats after a long idle, with every gated clock stopped
     wait_cycles(400);
@@ -741,13 +885,31 @@ module cps_tb;
     send_tick(symbol_after(base, 7));
     check_counters();
 
+    // the odd parity's tick queued behind a walk of the even one, and a third tick while
+    // it waits, which finds its parity still sent
+    rma_write(48'h020, '0);
+    eg_ready_percent = 0;
+    send_prbs(symbol_after(base, 8), 1, 0, WINDOW_PRBS);
+    send_prbs(symbol_after(base, 9), 0, 30, 50);
+    send_prbs(symbol_after(base, 9), 1, 90, 20);
+    wait_cycles(12);
+    send_tick(symbol_after(base, 8));
+    wait_cycles(40);
+    send_tick(symbol_after(base, 9));
+    wait_cycles(40);
+    send_tick(symbol_after(base, 10));
+    wait_cycles(20);
+    eg_ready_percent = 100;
+    check_counters();
+    expect_global(COUNT_OVERRUN, 1);
+
     // one tick every few cycles, past the wrap of the sequence IDs of RU 0
     for (int r = 1; r < model.lanes; r++) begin
       write_window(r, 0, 0);
     end
     rma_write(48'h030, '0);
     wait_responses();
-    symbols[0] = symbol_after(base, 8);
+    symbols[0] = symbol_after(base, 11);
     for (int i = 0; i < 261; i++) begin
       symbols[i+1] = symbol_after(symbols[i], 1);
       ready_edge[i] = -1;
@@ -778,6 +940,7 @@ module cps_tb;
   task automatic test_window_write();
     logic [15:0] base;
     logic [63:0] sections[$];
+    int carriers[2] = '{273, 750};
     cycle_limit = 8000;
     setup_reset();
     write_global(273, 2);
@@ -826,6 +989,26 @@ module cps_tb;
     expect_ru(2, COUNT_SECTIONS_SENT, 8);
     expect_ru(2, COUNT_REPLACED, 0);
     expect_ru(5, COUNT_SECTIONS_SENT, 4);
+
+    // the carrier end in every lane and both parities, at two carrier sizes with
+    // complementary bits, and every window reaching past it
+    foreach (carriers[k]) begin
+      write_global(carriers[k], 2);
+      for (int r = 0; r < model.lanes; r++) begin
+        write_window(r, carriers[k] - 64 + r, 128);
+      end
+      wait_responses();
+      sections = '{make_section(9, carriers[k] - 70, 255, 0), make_section(10, carriers[k] - 3, 9, 1),
+                   make_section(11, carriers[k], 4, 2), make_section(12, carriers[k] + 1, 200, 3)};
+      send_cplane(symbol_after(base, 5 + 2 * k), k, sections, 8'h50);
+      send_cplane(symbol_after(base, 6 + 2 * k), 1 - k, sections, 8'h60);
+      wait_cycles(12);
+      send_tick(symbol_after(base, 5 + 2 * k));
+      wait_cycles(20);
+      send_tick(symbol_after(base, 6 + 2 * k));
+      wait_quiet();
+    end
+    check_counters();
   endtask
 
   // missing ticks and tick jumps
@@ -921,11 +1104,11 @@ module cps_tb;
     wait_quiet();
 
     // a beam map entry cleared, then set with a new beam ID
-    rma_write(48'h10c, beam_word(12, 8'hfb));
+    rma_write(48'h10c, beam_word(8'hfb));
     send_cplane(symbol_after(base, 4), 1, '{make_section(3, 40, 8, 12)});
-    rma_write(48'h10c, beam_word(40, 8'hdf));
+    rma_write(48'h10c, beam_word(8'hdf));
     send_cplane(symbol_after(base, 4), 1, '{make_section(4, 60, 8, 12)});
-    rma_write(48'h10c, beam_word(41, 8'hff));
+    rma_write(48'h10c, beam_word(8'hff));
     send_cplane(symbol_after(base, 4), 1, '{make_section(5, 80, 8, 12)});
     wait_cycles(12);
     send_tick(symbol_after(base, 4));
@@ -1075,8 +1258,8 @@ module cps_tb;
       write_window(r, 8 * r, 64);
     end
     write_beams(0, 4);
-    rma_write(48'h114, beam_word(20, 8'h3c));
-    rma_write(48'h115, beam_word(21, 8'hc3));
+    rma_write(48'h114, beam_word(8'h3c));
+    rma_write(48'h115, beam_word(8'hc3));
     wait_responses();
     base = make_symbol(1, 1, 4);
     send_tick(base);
@@ -1102,7 +1285,7 @@ module cps_tb;
         while (cycle < reset_at + 3) begin
           wait_cycles(1);
         end
-        send_beat(swap_bytes(beam_word(50, 8'h0f)), 16'hffff, 1'b1);
+        send_beat(swap_bytes(beam_word(8'h0f)), 16'hffff, 1'b1);
       end
       begin
         while (cycle < reset_at + 5) begin
@@ -1168,6 +1351,34 @@ module cps_tb;
     wait_cycles(12);
     send_tick(symbol_after(base, 1));
     check_counters();
+
+    // resets that land while every lane holds sections: rst_n is first sampled low 1 to
+    // 6 edges after the section beat is accepted, and nothing of it may be written,
+    // counted or sent after the reset
+    for (int distance = 1; distance <= 6; distance++) begin
+      send_tick(base);
+      wait_cycles(4);
+      sections = '{make_section(1, 0, 100, 0), make_section(2, 50, 60, 1)};
+      send_cplane(symbol_after(base, 1), distance % 2, sections);
+      while (cycle < last_accept_edge + distance - 1) begin
+        wait_cycles(1);
+      end
+      assert_reset(0.3);
+      wait_cycles(5);
+      release_reset();
+      rma_read(48'h000);
+      write_global(273, 2);
+      for (int r = 0; r < model.lanes; r++) begin
+        write_window(r, 8 * r, 64);
+      end
+      wait_responses();
+      send_tick(base);
+      wait_cycles(4);
+      send_cplane(symbol_after(base, 1), distance % 2, '{make_section(3, 60, 2, 2)});
+      wait_cycles(12);
+      send_tick(symbol_after(base, 1));
+      check_counters();
+    end
   endtask
 
   // random traffic
