@@ -21,7 +21,7 @@ run are the next work (see Status).
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 941.176 ps, setup uncertainty 28 ps | WNS -9.9 ps, TNS -163 ps at placement, ideal clocks | p1, f380acb |
 | hold at FF | uncertainty 8 ps | not measured (no clock tree yet) | |
-| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0508 (ratio 1.017) | bench, c612438 |
+| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0508 (ratio 1.017) | bench, 9a3f8b4 |
 | section accepted to table write | 10 edges | 9 edges by design, checked by the ``admission`` run | bench, c612438 |
 | tick to first egress beat | 9 edges | 7 edges by design, checked by the ``admission`` run | bench, c612438 |
 | cells | about 50,000 | 59,485 synthesized (54,602 without ABC buffers) | s2, 4420558 |
@@ -30,7 +30,7 @@ run are the next work (see Status).
 | static IR drop | at most 2% per rail | not measured (needs the routed database) | |
 | outline | 2:1 at 54% starting utilization | 272.70 x 136.35 um die, 53.8% | p1, f380acb |
 | scan | eight chains within 5% | eight chains of 1,461 flops | p1, f380acb |
-| mutants, coverage | signoff's bars | pass; lines and branches at or above 90% | bench, c612438 |
+| mutants, coverage | signoff's bars | 28 of 30 and 18 of 20 control mutants caught; 99.7% of lines, 99.1% of branches; four survivors still need better tests | bench, 9a3f8b4 |
 
 Figures of the placement are estimates: they rest on ideal clocks and
 placement parasitics, and the SRAMs have typical views only (derated by 10%).
