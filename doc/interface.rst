@@ -403,7 +403,9 @@ at edge R, ``in_tready`` and ``eg_tvalid`` are low from edge R + 3, and the
 rest of the logic is reset at edge R + 4 and after, so no transfer completes at
 an edge at which the logic behind a port is reset. Reset clears the bitmaps,
 FIFOs, counters, sequence IDs, the symbol window and every register except the
-beam map. ``in_tready`` and ``eg_tvalid`` stay low while reset is asserted.
+beam map. ``in_tready`` and ``eg_tvalid`` stay low while reset is asserted,
+and ``eg_tkeep``, ``eg_tlast`` and ``eg_tdest`` are 0x00ff, 0 and 0 from edge
+R + 5 until the first egress beat.
 
 The first ingress message after a reset is discarded through its
 ``in_tlast`` beat and counts ``resync``, since the MAC may be in the middle of

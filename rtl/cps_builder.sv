@@ -5,13 +5,13 @@ module cps_builder
   input logic reset,
   output logic clock_request,
 
-  input logic table_write_valid,
+  input logic [1:0][1:0] table_write_target,
   input logic table_write_next,
-  input logic table_write_parity,
   input logic table_write_layer,
   input logic [6:0] table_write_index,
+  input logic [15:0] table_write_select_high,
+  input logic [7:0] table_write_select_low,
   input logic [SECTION_BITS-1:0] table_write_data,
-  output logic table_write_hit,
 
   input logic slice_tick,
   input logic slice_tick_next,
@@ -31,11 +31,13 @@ module cps_builder
   input logic out_ready,
 
   output logic event_section_sent,
-  output logic event_message_sent
+  output logic event_message_sent,
+  output logic event_replaced
 );
 
   localparam int GROUP_BITS = 16;
   localparam int GROUPS = WINDOW_PRBS / GROUP_BITS;
+  localparam int SELECT_BITS = 8;
   localparam int HELD_LIMIT = 2;
 
   logic [WINDOW_PRBS-1:0] bitmap [2][2];
@@ -47,10 +49,15 @@ module cps_builder
   logic job_active;
   logic job_header;
   logic job_loading;
+  logic [1:0][1:0] loading;
+  logic job_walking;
   logic job_parity;
   logic job_layer;
-  logic [7:0] job_count [2];
+  logic job_second;
+  logic [7:0] message_count;
+  logic [7:0] second_count;
   logic [7:0] remaining;
+  logic last_read;
   logic pair_open;
   logic queued_valid;
   logic queued_parity;
@@ -63,66 +70,80 @@ module cps_builder
   logic fetch_layer;
   logic [6:0] fetch_index;
   logic read_valid;
+  logic read_select;
   logic read_pair;
   logic read_last;
   logic read_parity;
 
-  // job start and header source
+  // job start
+  // a start loads the job registers only, and the header follows a cycle later
   logic start;
   logic start_parity;
   logic [7:0] start_count [2];
   logic start_empty;
   logic start_layer;
-  logic header_valid;
-  logic header_parity;
-  logic header_layer;
-  logic [7:0] header_count;
-  logic held_space;
-  logic header_push;
 
   assign start = ~job_active & (slice_tick | queued_valid);
   assign start_parity = queued_valid ? queued_parity : slice_parity;
 
-  // a new entry is counted one edge after its write, off the hit path, and a start adds
-  // a count that is still pending
-  assign start_count[0] = section_count[start_parity][0] + {7'd0, count_pending[start_parity][0]};
-  assign start_count[1] = section_count[start_parity][1] + {7'd0, count_pending[start_parity][1]};
+  // a new entry is counted one edge after its write, once its hit is known, and a start adds
+  // a count that is still pending. the counts of both parities are formed first, so the
+  // parity from the timer only selects at the end
+  logic [7:0] parity_count [2][2];
+  logic [7:0] parity_first [2];
+  logic replaced;
 
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int l = 0; l < 2; l++) begin
+        parity_count[p][l] = section_count[p][l] + {7'd0, count_pending[p][l] & ~replaced};
+      end
+      parity_first[p] = holding[p][0] ? parity_count[p][0] : parity_count[p][1];
+    end
+  end
+
+  assign start_count[0] = parity_count[start_parity][0];
+  assign start_count[1] = parity_count[start_parity][1];
   assign start_empty = ~holding[start_parity][0] & ~holding[start_parity][1];
   assign start_layer = ~holding[start_parity][0];
 
-  assign header_valid = (start & ~start_empty) | (job_active & job_header);
-  assign header_parity = job_active ? job_parity : start_parity;
-  assign header_layer = job_active ? job_layer : start_layer;
-  assign header_count = job_active ? job_count[job_layer] : start_count[start_layer];
-
-  assign held_space = beats_held < 2'(HELD_LIMIT);
-
   // header beat
+  logic header_valid;
+  logic held_space;
+  logic header_push;
   du_header_t [1:0] parity_headers;
   du_header_t header_fields;
+  logic [7:0] payload_units;
   logic [15:0] payload_size;
   logic [BEAT_BITS-1:0] header_word;
+  logic [BEAT_BITS-1:0] header_beat;
 
-  assign parity_headers = du_headers[header_parity];
-  assign header_fields = parity_headers[header_layer];
-  assign payload_size = 16'd12 + {5'd0, header_count, 3'd0};
+  assign header_valid = job_active & job_header;
+  assign held_space = beats_held < 2'(HELD_LIMIT);
+
+  // payload size 12 + 8 x count, written as (count + 1) x 8 + 4
+  assign parity_headers = du_headers[job_parity];
+  assign header_fields = parity_headers[job_layer];
+  assign payload_units = message_count + 8'd1;
+  assign payload_size = {5'd0, payload_units, 3'd4};
 
   assign header_word = {
     ECPRI_REVISION_BYTE,
     MSG_REAL_TIME_CONTROL,
     payload_size,
-    ru_eaxc[header_layer],
-    sequence_id[header_layer],
+    ru_eaxc[job_layer],
+    sequence_id[job_layer],
     8'h80,
     header_fields.direction_byte,
     header_fields.frame_id,
-    parity_tag[header_parity],
-    header_count,
+    parity_tag[job_parity],
+    message_count,
     SECTION_TYPE_1,
     header_fields.comp_header,
     8'h00
   };
+
+  assign header_beat = network_order(header_word);
 
   // walk register
   logic [WINDOW_PRBS-1:0] walk_bits;
@@ -166,23 +187,33 @@ module cps_builder
     end
   end
 
+  // bitmap row of the job
+  logic [WINDOW_PRBS-1:0] loading_row;
+
+  always_comb begin
+    loading_row = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int l = 0; l < 2; l++) begin
+        loading_row = loading_row | (bitmap[p][l] & {WINDOW_PRBS{loading[p][l]}});
+      end
+    end
+  end
+
   logic issue;
-  logic last_read;
 
-  assign issue = job_active & ~job_header & ~job_loading & (pair_open | held_space);
-  assign last_read = remaining == 8'd1;
+  assign issue = job_walking & (pair_open | held_space);
 
+  // no reset, because every job loads the walk register before it reads it
   always_ff @(posedge clk) begin
-    if (reset) begin
-      walk_bits <= '0;
-    end else if (job_loading) begin
-      walk_bits <= bitmap[job_parity][job_layer];
+    if (job_loading) begin
+      walk_bits <= loading_row;
     end else if (issue) begin
       walk_bits <= walk_bits & ~walk_first;
     end
   end
 
   // registered table address
+  // these load every cycle and matter only while fetch is set
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch <= 1'b0;
@@ -193,14 +224,14 @@ module cps_builder
     end
   end
 
+  // read_select copies read_valid without reset and steers the slot data
   always_ff @(posedge clk) begin
-    if (issue) begin
-      fetch_pair <= pair_open;
-      fetch_last <= last_read;
-      fetch_parity <= job_parity;
-      fetch_layer <= job_layer;
-      fetch_index <= walk_index;
-    end
+    read_select <= fetch;
+    fetch_pair <= pair_open;
+    fetch_last <= last_read;
+    fetch_parity <= job_parity;
+    fetch_layer <= job_layer;
+    fetch_index <= walk_index;
 
     if (fetch) begin
       read_pair <= fetch_pair;
@@ -218,7 +249,7 @@ module cps_builder
     logic writing;
 
     assign reading = fetch & (fetch_parity == 1'(p));
-    assign writing = table_write_valid & (table_write_parity == 1'(p));
+    assign writing = table_write_target[p][0] | table_write_target[p][1];
 
     cps_table_ram u_table (
       .clk(clk),
@@ -239,36 +270,48 @@ module cps_builder
   assign read_data = table_read_data[read_parity];
 
   // bitmap and section counts
+  // entry mask from the lane's one-hot groups
   logic [WINDOW_PRBS-1:0] write_mask;
-  logic setting [2][2];
-  logic taking [2][2];
 
-  always_comb begin
-    write_mask = '0;
-    write_mask[table_write_index] = 1'b1;
+  for (genvar i = 0; i < WINDOW_PRBS; i++) begin : g_mask
+    assign write_mask[i] = table_write_select_high[i / SELECT_BITS] & table_write_select_low[i % SELECT_BITS];
   end
 
-  // the hit is an or of decoded bits rather than a mux tree, to keep the index fanout shallow
-  logic addressed [2][2];
-  logic [WINDOW_PRBS-1:0] write_hits;
+  // replaced entries
+  logic [WINDOW_PRBS-1:0] write_row;
+  logic write_hit;
 
   always_comb begin
-    write_hits = '0;
+    write_row = '0;
     for (int p = 0; p < 2; p++) begin
       for (int l = 0; l < 2; l++) begin
-        addressed[p][l] = (table_write_parity == 1'(p)) & (table_write_layer == 1'(l));
-        write_hits = write_hits | (bitmap[p][l] & write_mask & {WINDOW_PRBS{addressed[p][l]}});
+        write_row = write_row | (bitmap[p][l] & {WINDOW_PRBS{table_write_target[p][l]}});
       end
     end
   end
 
-  assign table_write_hit = |write_hits;
+  assign write_hit = |(write_row & write_mask);
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replaced <= 1'b0;
+    end else begin
+      replaced <= write_hit;
+    end
+  end
+
+  assign event_replaced = replaced;
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int l = 0; l < 2; l++) begin
-        setting[p][l] = table_write_valid & addressed[p][l];
-        taking[p][l] = job_loading & (job_parity == 1'(p)) & (job_layer == 1'(l));
+        if (reset) begin
+          bitmap[p][l] <= '0;
+        end else if (slice_clear[p] | loading[p][l]) begin
+          bitmap[p][l] <= '0;
+        end else if (table_write_target[p][l]) begin
+          bitmap[p][l] <= bitmap[p][l] | write_mask;
+        end
       end
     end
   end
@@ -276,20 +319,18 @@ module cps_builder
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int l = 0; l < 2; l++) begin
-        if (reset | slice_clear[p] | taking[p][l]) begin
-          bitmap[p][l] <= '0;
-        end else if (setting[p][l]) begin
-          bitmap[p][l] <= bitmap[p][l] | write_mask;
-        end
-
-        if (reset | slice_clear[p] | (start & (start_parity == 1'(p)))) begin
+        if (reset) begin
+          section_count[p][l] <= '0;
+          count_pending[p][l] <= 1'b0;
+          holding[p][l] <= 1'b0;
+        end else if (slice_clear[p] | (start & (start_parity == 1'(p)))) begin
           section_count[p][l] <= '0;
           count_pending[p][l] <= 1'b0;
           holding[p][l] <= 1'b0;
         end else begin
-          section_count[p][l] <= section_count[p][l] + {7'd0, count_pending[p][l]};
-          count_pending[p][l] <= setting[p][l] & ~table_write_hit;
-          holding[p][l] <= holding[p][l] | setting[p][l];
+          section_count[p][l] <= parity_count[p][l];
+          count_pending[p][l] <= table_write_target[p][l];
+          holding[p][l] <= holding[p][l] | table_write_target[p][l];
         end
       end
     end
@@ -301,9 +342,10 @@ module cps_builder
       job_active <= 1'b0;
       job_header <= 1'b0;
       job_loading <= 1'b0;
-      job_parity <= 1'b0;
-      job_layer <= 1'b0;
+      loading <= '0;
+      job_walking <= 1'b0;
       remaining <= '0;
+      last_read <= 1'b0;
       pair_open <= 1'b0;
       queued_valid <= 1'b0;
       queued_parity <= 1'b0;
@@ -317,30 +359,32 @@ module cps_builder
 
       if (start & ~start_empty) begin
         job_active <= 1'b1;
-        job_parity <= start_parity;
-        job_layer <= start_layer;
-        job_count[0] <= start_count[0];
-        job_count[1] <= start_count[1];
+        job_header <= 1'b1;
       end
 
       if (header_push) begin
         job_header <= 1'b0;
-        remaining <= header_count;
+        remaining <= message_count;
+        last_read <= message_count == 8'd1;
         pair_open <= 1'b0;
-      end else if (start & ~start_empty) begin
-        job_header <= 1'b1;
       end
 
       job_loading <= header_push;
+      for (int p = 0; p < 2; p++) begin
+        for (int l = 0; l < 2; l++) begin
+          loading[p][l] <= header_push & (job_parity == 1'(p)) & (job_layer == 1'(l));
+        end
+      end
+      job_walking <= job_loading | (job_walking & ~(issue & last_read));
 
       if (issue) begin
         remaining <= remaining - 8'd1;
+        last_read <= remaining == 8'd2;
         pair_open <= ~pair_open & ~last_read;
       end
 
       if (issue & last_read) begin
-        if (~job_layer & (job_count[1] != 8'd0)) begin
-          job_layer <= 1'b1;
+        if (job_second) begin
           job_header <= 1'b1;
         end else begin
           job_active <= 1'b0;
@@ -349,83 +393,99 @@ module cps_builder
     end
   end
 
+  // job registers follow the start values while no job runs, so a start needs no enable
+  always_ff @(posedge clk) begin
+    if (~job_active) begin
+      job_parity <= start_parity;
+      job_layer <= start_layer;
+      job_second <= ~start_layer & holding[start_parity][1];
+      message_count <= parity_first[start_parity];
+      second_count <= start_count[1];
+    end else if (issue & last_read & job_second) begin
+      job_layer <= 1'b1;
+      job_second <= 1'b0;
+      message_count <= second_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sequence_id[0] <= '0;
       sequence_id[1] <= '0;
     end else if (header_push) begin
-      sequence_id[header_layer] <= sequence_id[header_layer] + 8'd1;
+      sequence_id[job_layer] <= sequence_id[job_layer] + 8'd1;
     end
   end
 
-  // pairs of sections into beats
-  logic [SECTION_BITS-1:0] pair_low;
-  logic [SECTION_BITS-1:0] pair_high;
-  logic pair_single;
-  logic pair_last;
-  logic pair_full;
+  // output slots
+  // beats are built in two slots that are written and offered in turn, so the column
+  // handshake moves only the slot pointers and never a data enable
+  logic [1:0][BEAT_BITS-1:0] slot_data;
+  logic [1:0] slot_upper;
+  logic [1:0] slot_last;
+  logic [1:0] slot_count;
+  logic write_slot;
+  logic read_slot;
   logic completing;
+  logic pushing;
   logic pop;
-  logic load;
+  logic [1:0] count_next;
 
   assign completing = read_valid & (read_pair | read_last);
+  assign header_push = header_valid & held_space & ~fetch & ~read_valid;
+  assign pushing = header_push | completing;
   assign pop = out_valid & out_ready;
-  assign load = ~out_valid | pop;
-  assign header_push = header_valid & held_space & load & ~pair_full & ~fetch & ~read_valid;
-
-  always_ff @(posedge clk) begin
-    if (read_valid & ~read_pair) begin
-      pair_low <= read_data;
-    end
-
-    if (completing) begin
-      pair_high <= read_data;
-      pair_single <= ~read_pair;
-      pair_last <= read_last;
-    end
-  end
-
-  // a completed beat waits in the pair registers while the output register is full
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pair_full <= 1'b0;
-    end else if (pair_full) begin
-      pair_full <= ~load;
-    end else begin
-      pair_full <= completing & ~load;
-    end
-  end
-
-  // output register
-  logic out_upper;
-
-  assign out_keep = {{(KEEP_BITS/2){out_upper}}, {(KEEP_BITS/2){1'b1}}};
+  assign count_next = slot_count + {1'b0, pushing} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      slot_count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid <= pair_full | completing | header_push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      if (pair_full) begin
-        out_data <= {pair_single ? {SECTION_BITS{1'b0}} : pair_high, pair_low};
-        out_upper <= ~pair_single;
-        out_last <= pair_last;
-      end else if (completing) begin
-        out_data <= read_pair ? {read_data, pair_low} : {{SECTION_BITS{1'b0}}, read_data};
-        out_upper <= read_pair;
-        out_last <= read_last;
-      end else begin
-        out_data <= network_order(header_word);
-        out_upper <= 1'b1;
-        out_last <= 1'b0;
+    end else begin
+      slot_count <= count_next;
+      out_valid <= count_next != 2'd0;
+      if (pushing) begin
+        write_slot <= ~write_slot;
+      end
+      if (pop) begin
+        read_slot <= ~read_slot;
       end
     end
   end
+
+  // slot writes
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic here;
+
+    assign here = write_slot == 1'(slot);
+
+    always_ff @(posedge clk) begin
+      if (here & (header_push | (read_valid & ~read_pair))) begin
+        slot_data[slot][SECTION_BITS-1:0] <= read_select ? read_data : header_beat[SECTION_BITS-1:0];
+      end
+
+      if (here & (header_push | completing)) begin
+        if (read_select & read_pair) begin
+          slot_data[slot][BEAT_BITS-1:SECTION_BITS] <= read_data;
+        end else if (read_select) begin
+          slot_data[slot][BEAT_BITS-1:SECTION_BITS] <= '0;
+        end else begin
+          slot_data[slot][BEAT_BITS-1:SECTION_BITS] <= header_beat[BEAT_BITS-1:SECTION_BITS];
+        end
+        slot_upper[slot] <= ~read_valid | read_pair;
+        slot_last[slot] <= read_valid & read_last;
+      end
+    end
+  end
+
+  logic out_upper;
+
+  assign out_data = slot_data[read_slot];
+  assign out_upper = slot_upper[read_slot];
+  assign out_last = slot_last[read_slot];
+  assign out_keep = {{(KEEP_BITS/2){out_upper}}, {(KEEP_BITS/2){1'b1}}};
 
   // reserved beats
   logic reserving;
@@ -482,11 +542,11 @@ module cps_builder
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (request_seen | ~(job_active | queued_valid | fetch | read_valid | out_valid | (beats_held != 2'd0)));
+      assert (request_seen | ~(job_active | queued_valid | fetch | read_valid | (slot_count != 2'd0) | (beats_held != 2'd0)));
       assert (~(slice_tick & job_active & queued_valid));
-      assert (~(table_write_valid & job_active & (table_write_parity == job_parity)));
+      assert (~(|table_write_target[job_parity] & job_active));
       assert (~(issue & ~|walk_bits));
-      assert (~(completing & pair_full));
+      assert (~(pushing & (slot_count == 2'd2)));
     end
   end
 

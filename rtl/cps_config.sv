@@ -153,6 +153,25 @@ module cps_config
     assign clear_ru_counters[ru] = accept && rma_kind == KIND_WRITE && !beam_word && word_group == 2'd3 && ru_index == 4'(ru);
   end
 
+  // RU words and counter clears take effect an edge after the take, which keeps the address
+  // decode out of their enables, while the global word is written at once because the parser
+  // checks the next header against it
+  logic [LANES-1:0] write_ru_q;
+  logic [LANES-1:0] clear_ru_counters_q;
+  logic clear_global_counters_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      write_ru_q <= '0;
+      clear_ru_counters_q <= '0;
+      clear_global_counters_q <= 1'b0;
+    end else begin
+      write_ru_q <= write_ru;
+      clear_ru_counters_q <= clear_ru_counters;
+      clear_global_counters_q <= clear_global_counters;
+    end
+  end
+
   assign beam_enable = accept && rma_kind != KIND_FAILURE && beam_word;
   assign beam_write = rma_kind == KIND_WRITE;
   assign beam_address = rma_address[7:0];
@@ -181,7 +200,7 @@ module cps_config
         ru_eaxc_1_q[ru] <= '0;
         window_start_q[ru] <= '0;
         window_length_q[ru] <= '0;
-      end else if (write_ru[ru]) begin
+      end else if (write_ru_q[ru]) begin
         ru_eaxc_0_q[ru] <= rma_data[127:112];
         ru_eaxc_1_q[ru] <= rma_data[111:96];
         window_start_q[ru] <= rma_data[89:80];
@@ -199,7 +218,9 @@ module cps_config
 
   for (genvar counter = 0; counter < GLOBAL_COUNTERS; counter++) begin : g_global_count
     always_ff @(posedge gated_clk) begin
-      if (reset || clear_global_counters) begin
+      if (reset) begin
+        global_count_q[counter] <= '0;
+      end else if (clear_global_counters_q) begin
         global_count_q[counter] <= '0;
       end else if (global_event_q[counter] && global_count_q[counter] != COUNTER_MAX) begin
         global_count_q[counter] <= global_count_q[counter] + 1'b1;
@@ -210,7 +231,9 @@ module cps_config
   for (genvar ru = 0; ru < LANES; ru++) begin : g_ru_count
     for (genvar counter = 0; counter < RU_COUNTERS; counter++) begin : g_count
       always_ff @(posedge gated_clk) begin
-        if (reset || clear_ru_counters[ru]) begin
+        if (reset) begin
+          ru_count_q[ru][counter] <= '0;
+        end else if (clear_ru_counters_q[ru]) begin
           ru_count_q[ru][counter] <= '0;
         end else if (ru_event_q[ru][counter] && ru_count_q[ru][counter] != COUNTER_MAX) begin
           ru_count_q[ru][counter] <= ru_count_q[ru][counter] + 1'b1;
@@ -219,40 +242,50 @@ module cps_config
     end
   end
 
-  // register read
+  // register read, decoded at the take and read an edge later
+  logic read_id_q;
+  logic read_global_q;
+  logic read_global_counters_q;
+  logic [LANES-1:0] read_ru_q;
+  logic [LANES-1:0] read_ru_counters_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      read_id_q <= word_group == 2'd0 && !rma_address[0];
+      read_global_q <= word_group == 2'd0 && rma_address[0];
+      read_global_counters_q <= word_group == 2'd2;
+      for (int ru = 0; ru < LANES; ru++) begin
+        read_ru_q[ru] <= word_group == 2'd1 && ru_index == 4'(ru);
+        read_ru_counters_q[ru] <= word_group == 2'd3 && ru_index == 4'(ru);
+      end
+    end
+  end
 
   always_comb begin
     read_word = '0;
-    case (word_group)
-      2'd0: begin
-        if (rma_address[0]) begin
-          read_word = {du_eaxc_0, du_eaxc_1, 6'd0, carrier_prbs, 11'd0, slots_per_subframe, 64'd0};
-        end else begin
-          read_word = {ID_VALUE, 8'(LANES), 88'd0};
+    if (read_id_q) begin
+      read_word = read_word | {ID_VALUE, 8'(LANES), 88'd0};
+    end
+    if (read_global_q) begin
+      read_word = read_word | {du_eaxc_0, du_eaxc_1, 6'd0, carrier_prbs, 11'd0, slots_per_subframe, 64'd0};
+    end
+    for (int ru = 0; ru < LANES; ru++) begin
+      if (read_ru_q[ru]) begin
+        read_word = read_word | {ru_eaxc_0_q[ru], ru_eaxc_1_q[ru], 6'd0, window_start_q[ru], 8'd0, window_length_q[ru], 64'd0};
+      end
+    end
+    for (int counter = 0; counter < GLOBAL_COUNTERS; counter++) begin
+      if (read_global_counters_q) begin
+        read_word[BEAT_BITS-1-COUNTER_BITS*counter -: COUNTER_BITS] |= global_count_q[counter];
+      end
+    end
+    for (int ru = 0; ru < LANES; ru++) begin
+      for (int counter = 0; counter < RU_COUNTERS; counter++) begin
+        if (read_ru_counters_q[ru]) begin
+          read_word[BEAT_BITS-1-COUNTER_BITS*counter -: COUNTER_BITS] |= ru_count_q[ru][counter];
         end
       end
-      2'd1: begin
-        for (int ru = 0; ru < LANES; ru++) begin
-          if (ru_index == 4'(ru)) begin
-            read_word = {ru_eaxc_0_q[ru], ru_eaxc_1_q[ru], 6'd0, window_start_q[ru], 8'd0, window_length_q[ru], 64'd0};
-          end
-        end
-      end
-      2'd2: begin
-        for (int counter = 0; counter < GLOBAL_COUNTERS; counter++) begin
-          read_word[BEAT_BITS-1-COUNTER_BITS*counter -: COUNTER_BITS] = global_count_q[counter];
-        end
-      end
-      default: begin
-        for (int ru = 0; ru < LANES; ru++) begin
-          if (ru_index == 4'(ru)) begin
-            for (int counter = 0; counter < RU_COUNTERS; counter++) begin
-              read_word[BEAT_BITS-1-COUNTER_BITS*counter -: COUNTER_BITS] = ru_count_q[ru][counter];
-            end
-          end
-        end
-      end
-    endcase
+    end
   end
 
   // request and response sequence
@@ -300,9 +333,10 @@ module cps_config
       response_code_q <= rma_code;
       response_element_q <= rma_element;
       response_address_q <= rma_address;
-      response_word_q <= read_word;
-    end else if (stage_q == STAGE_PREPARE && beam_read_q) begin
-      response_word_q <= swap_entries(beam_read_data);
+    end
+
+    if (stage_q == STAGE_PREPARE) begin
+      response_word_q <= beam_read_q ? swap_entries(beam_read_data) : read_word;
     end
   end
 

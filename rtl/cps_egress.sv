@@ -43,6 +43,7 @@ module cps_egress
 
   // column nodes
   logic [COLUMNS-1:0] column_valid;
+  logic [COLUMNS-1:0] column_valid_next;
   beat_t [COLUMNS-1:0] column_beat;
   logic [COLUMNS-1:0] column_ready;
 
@@ -52,8 +53,10 @@ module cps_egress
 
     logic load;
     logic high_turn;
+    logic high_pick;
     logic take_low;
     logic take_high;
+    logic arriving;
     beat_t low_beat;
     beat_t high_beat;
 
@@ -62,26 +65,27 @@ module cps_egress
 
     if (HIGH < LANES) begin : g_pair
       assign high_beat = {4'(HIGH), builder_last[HIGH], builder_keep[HIGH][KEEP_BITS/2], builder_data[HIGH]};
-      assign take_high = load & builder_valid[HIGH] & (high_turn | ~builder_valid[LOW]);
+      assign high_pick = builder_valid[HIGH] & (high_turn | ~builder_valid[LOW]);
+      assign take_high = load & high_pick;
       assign builder_ready[HIGH] = take_high;
     end else begin : g_single
       assign high_beat = low_beat;
+      assign high_pick = 1'b0;
       assign take_high = 1'b0;
     end
 
-    assign take_low = load & builder_valid[LOW] & ~take_high;
+    assign take_low = load & builder_valid[LOW] & ~high_pick;
     assign builder_ready[LOW] = take_low;
+    assign arriving = take_low | take_high;
+    assign column_valid_next[c] = load ? arriving : column_valid[c];
 
     always_ff @(posedge clk) begin
       if (reset) begin
         column_valid[c] <= 1'b0;
         high_turn <= 1'b0;
       end else begin
-        if (load) begin
-          column_valid[c] <= take_low | take_high;
-        end
-
-        if (take_low | take_high) begin
+        column_valid[c] <= column_valid_next[c];
+        if (arriving) begin
           high_turn <= take_low;
         end
       end
@@ -89,120 +93,141 @@ module cps_egress
 
     always_ff @(posedge clk) begin
       if (load) begin
-        column_beat[c] <= take_high ? high_beat : low_beat;
+        column_beat[c] <= high_pick ? high_beat : low_beat;
       end
     end
   end
 
-  // source skid registers
-  logic response_seen;
-  logic [SOURCES-1:0] source_skid_valid;
-  beat_t [SOURCES-1:0] source_skid;
-  logic [SOURCES-1:0] source_valid;
-  logic [SOURCES-1:0] source_ready;
-  beat_t [SOURCES-1:0] source_incoming;
-  logic [SOURCES-1:0] source_offer;
-  beat_t [SOURCES-1:0] source_beat;
+  // node sources, each column with its skid register and the responses
+  // the arbitration assumes that a granted beat leaves, which keeps the node's load enable out
+  // of it, and a beat held back by a stalled node is granted again later
+  logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] source_take;
+  logic [SOURCES-1:0] source_offer;
+  logic [SOURCES-1:0] source_remaining;
+  beat_t [SOURCES-1:0] source_beat;
+  logic node_load;
 
-  // the egress clock has no look-ahead of a response, so a response is taken only in its
-  // second waiting cycle, when the clock is sure to run
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      response_seen <= 1'b0;
-    end else begin
-      response_seen <= response_valid;
-    end
-  end
+  assign source_take = grant & {SOURCES{node_load}};
 
-  always_comb begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      source_valid[c] = column_valid[c];
-      source_incoming[c] = column_beat[c];
-      source_ready[c] = ~source_skid_valid[c];
-    end
-    source_valid[RESPONSE] = response_valid;
-    source_incoming[RESPONSE] = {DEST_CONFIG, response_last, response_keep[KEEP_BITS/2], response_data};
-    source_ready[RESPONSE] = ~source_skid_valid[RESPONSE] & response_seen;
-  end
+  logic [COLUMNS-1:0] skid_valid;
+  logic [COLUMNS-1:0] skid_select;
+  beat_t [COLUMNS-1:0] skid;
 
-  assign column_ready = source_ready[COLUMNS-1:0];
-  assign response_ready = source_ready[RESPONSE];
-
-  for (genvar s = 0; s < SOURCES; s++) begin : g_source
-    logic arriving;
-
-    assign arriving = source_valid[s] & source_ready[s];
-    assign source_offer[s] = source_skid_valid[s] | arriving;
-    assign source_beat[s] = source_skid_valid[s] ? source_skid[s] : source_incoming[s];
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_source
+    assign column_ready[c] = ~skid_valid[c];
+    assign source_offer[c] = skid_valid[c] | column_valid[c];
+    assign source_beat[c] = skid_select[c] ? skid[c] : column_beat[c];
+    assign source_remaining[c] = (source_offer[c] & ~grant[c]) | column_valid_next[c];
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        source_skid_valid[s] <= 1'b0;
-      end else if (source_skid_valid[s]) begin
-        source_skid_valid[s] <= ~source_take[s];
+        skid_valid[c] <= 1'b0;
       end else begin
-        source_skid_valid[s] <= arriving & ~source_take[s];
+        skid_valid[c] <= source_offer[c] & ~source_take[c];
       end
     end
 
+    // copy of skid_valid without reset for the data select
     always_ff @(posedge clk) begin
-      if (~source_skid_valid[s]) begin
-        source_skid[s] <= source_incoming[s];
+      skid_select[c] <= source_offer[c] & ~source_take[c];
+      if (~skid_valid[c]) begin
+        skid[c] <= column_beat[c];
       end
+    end
+  end
+
+  // the egress clock has no look-ahead of a response, so a response is taken only in its
+  // second waiting cycle, when the clock is sure to run
+  logic response_seen;
+  logic response_held;
+  logic response_open;
+  beat_t response_beat;
+  logic response_arriving;
+
+  assign response_ready = ~response_held & response_seen;
+  assign response_arriving = response_valid & response_ready;
+  assign source_offer[RESPONSE] = response_held;
+  assign source_beat[RESPONSE] = response_beat;
+  assign source_remaining[RESPONSE] = response_arriving | (response_held & ~grant[RESPONSE]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_seen <= 1'b0;
+      response_held <= 1'b0;
+    end else begin
+      response_seen <= response_valid;
+      response_held <= response_arriving | (response_held & ~source_take[RESPONSE]);
+    end
+  end
+
+  // inverse copy of response_held without reset for the data enable
+  always_ff @(posedge clk) begin
+    response_open <= ~(response_arriving | (response_held & ~source_take[RESPONSE]));
+    if (response_open) begin
+      response_beat <= {DEST_CONFIG, response_last, response_keep[KEEP_BITS/2], response_data};
     end
   end
 
   // egress node, round robin by beat
+  // the grant is computed a cycle ahead from the beats that the sources will still hold, so
+  // the wide select comes straight from flops
   logic node_valid;
   beat_t node_beat;
   logic node_ready;
-  logic node_load;
   logic [SOURCES-1:0] turn_mask;
+  logic [SOURCES-1:0] turn_mask_next;
   logic [SOURCES-1:0] preferred;
   logic [SOURCES-1:0] candidates;
+  logic [SOURCES-1:0] grant_next;
+  logic [SOURCES-1:0] node_select;
 
   assign node_load = ~node_valid | node_ready;
-  assign preferred = source_offer & turn_mask;
-  assign candidates = |preferred ? preferred : source_offer;
+  assign turn_mask_next = |grant ? ~((grant << 1) - SOURCES'(1)) : turn_mask;
+  assign preferred = source_remaining & turn_mask_next;
+  assign candidates = |preferred ? preferred : source_remaining;
 
   always_comb begin
-    source_take = '0;
+    grant_next = '0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
       if (candidates[s]) begin
-        source_take = '0;
-        source_take[s] = node_load;
+        grant_next = '0;
+        grant_next[s] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      node_valid <= 1'b0;
+      grant <= '0;
       turn_mask <= '0;
+      node_valid <= 1'b0;
     end else begin
+      grant <= grant_next;
+      turn_mask <= turn_mask_next;
       if (node_load) begin
-        node_valid <= |source_offer;
-      end
-
-      if (|source_take) begin
-        turn_mask <= ~((source_take << 1) - SOURCES'(1));
+        node_valid <= |grant;
       end
     end
   end
 
-  beat_t taken_beat;
+  // copy of the grant without reset for the wide select
+  always_ff @(posedge clk) begin
+    node_select <= grant_next;
+  end
+
+  beat_t granted_beat;
 
   always_comb begin
-    taken_beat = '0;
+    granted_beat = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      taken_beat = taken_beat | (source_take[s] ? source_beat[s] : '0);
+      granted_beat = granted_beat | (node_select[s] ? source_beat[s] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|source_take) begin
-      node_beat <= taken_beat;
+    if (node_load) begin
+      node_beat <= granted_beat;
     end
   end
 
@@ -233,9 +258,27 @@ module cps_egress
     end
   end
 
+  // the control fields of the output beat are reset, so tlast, tkeep and tdest are known
+  // while tvalid is low after a reset
+  beat_t output_next;
+
+  assign output_next = output_skid_valid ? output_skid : node_beat;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_beat.dest <= '0;
+      output_beat.last <= 1'b0;
+      output_beat.upper <= 1'b0;
+    end else if (output_load) begin
+      output_beat.dest <= output_next.dest;
+      output_beat.last <= output_next.last;
+      output_beat.upper <= output_next.upper;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (output_load) begin
-      output_beat <= output_skid_valid ? output_skid : node_beat;
+      output_beat.data <= output_next.data;
     end
 
     if (~output_skid_valid) begin
@@ -252,7 +295,8 @@ module cps_egress
     | (|builder_valid)
     | response_valid
     | (|column_valid)
-    | (|source_skid_valid)
+    | (|skid_valid)
+    | response_held
     | node_valid
     | output_valid
     | output_skid_valid;
@@ -266,7 +310,8 @@ module cps_egress
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (request_seen | ~(|column_valid | |source_skid_valid | node_valid | output_valid));
+      assert (request_seen | ~(|column_valid | |skid_valid | response_held | node_valid | output_valid));
+      assert (~|(grant & ~source_offer));
     end
   end
 

@@ -22,6 +22,8 @@ module cps_ingress
 
   input logic parser_sections,
   input logic parser_dropping,
+  input logic parser_beats,
+  input logic parser_high_slot,
 
   output logic section_arriving,
   output logic event_resync,
@@ -53,6 +55,7 @@ module cps_ingress
   logic resync_q;
 
   logic bypass_valid_q;
+  logic bypass_select_q;
   logic [BEAT_BITS-1:0] bypass_data_q;
   logic [1:0] bypass_keep_q;
   logic bypass_last_q;
@@ -63,8 +66,10 @@ module cps_ingress
   logic [6:0] write_pointer_q;
   logic [6:0] read_pointer_q;
   logic [7:0] fifo_count_q;
+  logic fifo_empty_q;
   logic fifo_head_valid_q;
   logic [FIFO_DEPTH-1:0] fifo_last_q;
+  logic fifo_head_last_q;
   logic fifo_pop;
   logic fifo_read;
   logic [6:0] read_address;
@@ -76,7 +81,7 @@ module cps_ingress
   assign in_tready = ready_q & ~reset_early;
   assign accept = in_tvalid & in_tready;
   assign accept_cplane = in_tdata[15:8] == MSG_REAL_TIME_CONTROL;
-  assign queue_empty = ~input_push_q & ~bypass_valid_q & (fifo_count_q == 8'd0);
+  assign queue_empty = ~input_push_q & ~bypass_valid_q & fifo_empty_q;
 
   // up to two beats are already on their way into the fifo
   assign fifo_room = fifo_count_q <= 8'(FIFO_DEPTH - 3);
@@ -134,12 +139,12 @@ module cps_ingress
     end
   end
 
+  // the input register loads in every cycle, because a beat moves on at the next edge, and
+  // so in_tvalid reaches no data enable
   always_ff @(posedge clk) begin
-    if (accept) begin
-      input_data_q <= in_tdata;
-      input_keep_q <= {in_tkeep[8], in_tkeep[0]};
-      input_last_q <= in_tlast;
-    end
+    input_data_q <= in_tdata;
+    input_keep_q <= {in_tkeep[8], in_tkeep[0]};
+    input_last_q <= in_tlast;
   end
 
   always_ff @(posedge clk) begin
@@ -158,9 +163,11 @@ module cps_ingress
   assign event_resync = resync_q;
 
   // bypass register
-
+  // a beat enters the bypass when it is empty or when the parser is on the high section, which
+  // always pops, and any other beat goes to the fifo. section beats come every other cycle and
+  // always find one of the two, so the enable never waits for the section decode
   assign bypass_pop = head_pop & bypass_valid_q;
-  assign to_bypass = input_push_q & (~bypass_valid_q | bypass_pop) & (fifo_count_q == 8'd0);
+  assign to_bypass = input_push_q & (~bypass_valid_q | parser_high_slot) & fifo_empty_q;
   assign to_fifo = input_push_q & ~to_bypass;
 
   always_ff @(posedge gated_clk) begin
@@ -173,7 +180,9 @@ module cps_ingress
     end
   end
 
+  // bypass_select copies bypass_valid without reset and steers the head data
   always_ff @(posedge gated_clk) begin
+    bypass_select_q <= to_bypass | (bypass_valid_q & ~bypass_pop);
     if (to_bypass) begin
       bypass_data_q <= input_data_q;
       bypass_keep_q <= input_keep_q;
@@ -182,10 +191,11 @@ module cps_ingress
   end
 
   // fifo, with the head word kept in the read register of the macros
-
-  assign fifo_pop = head_pop & ~bypass_valid_q;
+  // in the states that take whole beats the parser pops any head, which keeps the fifo pop
+  // off the section decode
+  assign fifo_pop = parser_beats & fifo_head_valid_q & ~bypass_valid_q;
   assign fifo_remaining = fifo_count_q - {7'd0, fifo_pop};
-  assign fifo_read = (fifo_remaining != 8'd0) & (fifo_pop | ~fifo_head_valid_q);
+  assign fifo_read = fifo_pop ? fifo_count_q > 8'd1 : ~fifo_head_valid_q & ~fifo_empty_q;
   assign read_address = fifo_pop ? read_pointer_q + 7'd1 : read_pointer_q;
 
   always_ff @(posedge gated_clk) begin
@@ -193,11 +203,13 @@ module cps_ingress
       write_pointer_q <= 7'd0;
       read_pointer_q <= 7'd0;
       fifo_count_q <= 8'd0;
+      fifo_empty_q <= 1'b1;
       fifo_head_valid_q <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + {6'd0, to_fifo};
       read_pointer_q <= read_address;
       fifo_count_q <= fifo_remaining + {7'd0, to_fifo};
+      fifo_empty_q <= (fifo_remaining == 8'd0) & ~to_fifo;
       fifo_head_valid_q <= fifo_read | (fifo_head_valid_q & ~fifo_pop);
     end
   end
@@ -205,6 +217,20 @@ module cps_ingress
   always_ff @(posedge gated_clk) begin
     if (to_fifo) begin
       fifo_last_q[write_pointer_q] <= input_last_q;
+    end
+  end
+
+  // the last flag of the head word is read into a register with the macros, so the parser
+  // never waits on a 128-way select
+  logic last_at_pointer;
+  logic last_after_pointer;
+
+  assign last_at_pointer = fifo_last_q[read_pointer_q];
+  assign last_after_pointer = fifo_last_q[read_pointer_q + 7'd1];
+
+  always_ff @(posedge gated_clk) begin
+    if (fifo_read) begin
+      fifo_head_last_q <= fifo_pop ? last_after_pointer : last_at_pointer;
     end
   end
 
@@ -231,19 +257,21 @@ module cps_ingress
   // head of the queue for the parser
 
   assign head_valid = bypass_valid_q | fifo_head_valid_q;
-  assign head_data = bypass_valid_q ? bypass_data_q : fifo_read_data;
-  assign head_last = bypass_valid_q ? bypass_last_q : fifo_last_q[read_pointer_q];
+  assign head_data = bypass_select_q ? bypass_data_q : fifo_read_data;
+  assign head_last = bypass_select_q ? bypass_last_q : fifo_head_last_q;
   assign bypass_valid = bypass_valid_q;
   assign bypass_data = bypass_data_q;
   assign bypass_keep = bypass_keep_q;
 
-  assign clock_request = (accept && mode_q != MODE_DISCARD) | input_push_q | bypass_valid_q | (fifo_count_q != 8'd0);
+  assign clock_request = (accept && mode_q != MODE_DISCARD) | input_push_q | bypass_valid_q | ~fifo_empty_q;
 
   // section beats never queue behind anything, or they would miss the store budget
   always_ff @(posedge gated_clk) begin
     if (!reset) begin
       assert (!(input_section_q && !to_bypass));
       assert (!(to_fifo && fifo_count_q == 8'(FIFO_DEPTH)));
+      assert ((head_pop & ~bypass_valid_q) == fifo_pop);
+      assert (!(parser_high_slot && bypass_valid_q && !head_pop));
     end
   end
 

@@ -12,19 +12,18 @@ module cps_lane
 
   input window_t [1:0] shadow_window,
   input logic [1:0][PRB_BITS-1:0] shadow_carrier,
-  input logic [1:0] slice_open,
+  input logic [1:0] parity_open,
   input logic [1:0][SYMBOL_BITS-1:0] parity_tag,
 
-  output logic table_write_valid,
+  output logic [1:0][1:0] table_write_target,
   output logic table_write_next,
-  output logic table_write_parity,
   output logic table_write_layer,
   output logic [6:0] table_write_index,
+  output logic [15:0] table_write_select_high,
+  output logic [7:0] table_write_select_low,
   output logic [SECTION_BITS-1:0] table_write_data,
-  input logic table_write_hit,
 
-  output logic event_late,
-  output logic event_replaced
+  output logic event_late
 );
 
   // broadcast capture and shadow select
@@ -63,12 +62,14 @@ module cps_lane
   // window bounds
   logic [PRB_BITS:0] window_end;
   logic window_live;
+  logic window_reached;
   logic above_start;
   logic [PRB_BITS-1:0] start_offset;
 
   always_comb begin
     window_end = {1'b0, window.start} + {3'b0, window.length};
     window_live = (window.length != 8'd0) & (window_end > {1'b0, capture_section.start_prb});
+    window_reached = (section_end > {1'b0, window.start}) & (carrier_prbs > window.start);
     above_start = capture_section.start_prb > window.start;
     start_offset = capture_section.start_prb - window.start;
   end
@@ -83,6 +84,8 @@ module cps_lane
   logic clip_live;
   logic clip_above_start;
   logic [6:0] clip_offset;
+  logic [1:0] clip_open;
+  logic [1:0] clip_tag_match;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -98,9 +101,13 @@ module cps_lane
     clip_end <= carrier_end;
     clip_window_start <= window.start;
     clip_window_end <= window_end;
-    clip_live <= carrier_live & window_live;
+    clip_live <= carrier_live & window_live & window_reached;
     clip_above_start <= above_start;
     clip_offset <= start_offset[6:0];
+    for (int p = 0; p < 2; p++) begin
+      clip_open[p] <= parity_open[p];
+      clip_tag_match[p] <= parity_tag[p] == capture_section.symbol;
+    end
   end
 
   // second clip stage
@@ -118,7 +125,7 @@ module cps_lane
     carrier_count = 8'(clip_end - {1'b0, first_prb});
     window_count = 8'(clip_window_end - {1'b0, first_prb});
     prb_count = clip_end < clip_window_end ? carrier_count : window_count;
-    clip_wanted = clip_valid & clip_entry[BEAM_ENTRY_BITS-1] & clip_live & (clip_end > {1'b0, clip_window_start});
+    clip_wanted = clip_valid & clip_entry[BEAM_ENTRY_BITS-1] & clip_live;
   end
 
   assign entry_word = {
@@ -133,39 +140,50 @@ module cps_lane
     clip_entry[BEAM_ENTRY_BITS-2:0]
   };
 
+  // commit check, registered one edge ahead of the write
+  // the tag is compared in the first clip stage and the parity must be open then and now, and
+  // a tag changes only while its parity is free, so only a section whose parity was reopened
+  // in between is refused where a check at the write might have taken it
+  logic clip_parity;
+  logic commit;
+
+  assign clip_parity = clip_section.symbol[0];
+  assign commit = parity_open[clip_parity] & clip_open[clip_parity] & clip_tag_match[clip_parity];
+
   logic write_pending;
-  logic [SYMBOL_BITS-1:0] write_symbol;
+  logic write_commit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pending <= 1'b0;
+      table_write_target <= '0;
     end else begin
       write_pending <= clip_wanted;
+      for (int p = 0; p < 2; p++) begin
+        for (int l = 0; l < 2; l++) begin
+          table_write_target[p][l] <= clip_wanted & commit & (clip_parity == 1'(p)) & (clip_section.layer == 1'(l));
+        end
+      end
     end
   end
 
+  // the entry index also goes out decoded, in groups of eight, so that the bitmap sees flops
   always_ff @(posedge clk) begin
-    write_symbol <= clip_section.symbol;
-    table_write_parity <= clip_section.symbol[0];
+    write_commit <= commit;
     table_write_layer <= clip_section.layer;
     table_write_index <= window_index;
+    table_write_select_high <= 16'(1) << window_index[6:3];
+    table_write_select_low <= 8'(1) << window_index[2:0];
     table_write_data <= section_order(entry_word);
   end
 
-  // commit check
-  logic commit;
-
-  assign commit = slice_open[table_write_parity] & (parity_tag[table_write_parity] == write_symbol);
-  assign table_write_valid = write_pending & commit;
   assign table_write_next = clip_valid | write_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       event_late <= 1'b0;
-      event_replaced <= 1'b0;
     end else begin
-      event_late <= write_pending & ~commit;
-      event_replaced <= table_write_valid & table_write_hit;
+      event_late <= write_pending & ~write_commit;
     end
   end
 
@@ -184,7 +202,7 @@ module cps_lane
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (request_seen | ~(capture_valid | clip_valid | write_pending | event_late | event_replaced));
+      assert (request_seen | ~(capture_valid | clip_valid | write_pending | event_late | (|table_write_target)));
     end
   end
 

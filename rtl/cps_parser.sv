@@ -15,6 +15,8 @@ module cps_parser
   input logic [1:0] bypass_keep,
   output logic parser_sections,
   output logic parser_dropping,
+  output logic parser_beats,
+  output logic parser_high_slot,
 
   input logic [15:0] du_eaxc_0,
   input logic [15:0] du_eaxc_1,
@@ -58,6 +60,7 @@ module cps_parser
     STATE_ADMIT,
     STATE_SECTIONS,
     STATE_DROP,
+    STATE_RMA_CHECK,
     STATE_RMA_DATA,
     STATE_RMA_ISSUE
   } state_t;
@@ -74,9 +77,10 @@ module cps_parser
   logic [15:0] rtcid;
   logic [7:0] section_type;
   logic [3:0] request_response;
-  logic [15:0] data_length;
   logic rma_write_code;
   logic rma_bad;
+  logic rma_length_ok;
+  logic rma_header_last;
   logic cplane_header;
   logic rma_header;
 
@@ -85,8 +89,7 @@ module cps_parser
   logic section_ef;
 
   logic admit_request_d;
-  logic take_header;
-  logic take_rma;
+  logic header_state;
   logic take_data;
   logic parsed_valid_d;
   logic window_d;
@@ -113,17 +116,17 @@ module cps_parser
   assign rtcid = header[95:80];
   assign section_type = header[23:16];
   assign request_response = header[83:80];
-  assign data_length = header[15:0];
-  assign rma_write_code = header[87:84] == RMA_WRITE || header[87:84] == RMA_WRITE_NO_RESPONSE;
   assign cplane_header = message_type == MSG_REAL_TIME_CONTROL;
   assign rma_header = message_type == MSG_REMOTE_MEMORY;
 
+  // remote memory access check, from the registered header fields one cycle after the header
   // a write whose header is the last beat has no data, and fails
-  assign rma_bad = data_length != RMA_WORD_BYTES
-                || header[87:84] > RMA_WRITE_NO_RESPONSE
-                || !address_valid(header[63:16])
-                || (rma_write_code && header[63:16] == ADDR_ID)
-                || (rma_write_code && head_last);
+  assign rma_write_code = rma_code == RMA_WRITE || rma_code == RMA_WRITE_NO_RESPONSE;
+  assign rma_bad = !rma_length_ok
+                || rma_code > RMA_WRITE_NO_RESPONSE
+                || !address_valid(rma_address)
+                || (rma_write_code && rma_address == ADDR_ID)
+                || (rma_write_code && rma_header_last);
 
   // sections come from the bypass register, low half first
 
@@ -140,8 +143,6 @@ module cps_parser
     slot_high_d = slot_high_q;
     admit_request_d = admit_request;
     head_pop = 1'b0;
-    take_header = 1'b0;
-    take_rma = 1'b0;
     take_data = 1'b0;
     parsed_valid_d = 1'b0;
     section_beam_read = 1'b0;
@@ -163,21 +164,14 @@ module cps_parser
             end else if (rtcid != du_eaxc_0 && rtcid != du_eaxc_1) begin
               layer_d = 1'b1;
             end else begin
-              take_header = 1'b1;
               admit_request_d = 1'b1;
               state_d = STATE_ADMIT;
             end
           end else if (rma_header) begin
-            take_rma = 1'b1;
             if (request_response != RMA_REQUEST) begin
               rma_failure_d = 1'b1;
-            end else if (rma_bad) begin
-              rma_failure_d = 1'b1;
-              state_d = STATE_RMA_ISSUE;
-            end else if (rma_write_code) begin
-              state_d = STATE_RMA_DATA;
             end else begin
-              state_d = STATE_RMA_ISSUE;
+              state_d = STATE_RMA_CHECK;
             end
           end else begin
             type_d = 1'b1;
@@ -224,6 +218,11 @@ module cps_parser
           head_pop = 1'b1;
           state_d = head_last ? STATE_HEADER : STATE_DROP;
         end
+      end
+
+      STATE_RMA_CHECK: begin
+        rma_failure_d = rma_bad;
+        state_d = (rma_write_code && !rma_bad) ? STATE_RMA_DATA : STATE_RMA_ISSUE;
       end
 
       STATE_RMA_DATA: begin
@@ -273,15 +272,36 @@ module cps_parser
     end
   end
 
-  // admission request
+  // decoded states, registered beside the state because they steer many loads
+  logic beat_state;
 
   always_ff @(posedge clk) begin
-    if (take_header) begin
+    if (reset) begin
+      header_state <= 1'b1;
+      beat_state <= 1'b1;
+    end else begin
+      header_state <= state_d == STATE_HEADER;
+      beat_state <= state_d == STATE_HEADER || state_d == STATE_DROP || state_d == STATE_RMA_DATA;
+    end
+  end
+
+  // header fields
+  // these load in every header cycle, which keeps the header checks out of their enable, and
+  // only the message that the state machine takes uses them
+
+  always_ff @(posedge clk) begin
+    if (header_state) begin
       admit_symbol <= header[47:32];
       admit_layer <= rtcid != du_eaxc_0;
       admit_header.direction_byte <= header[63:56];
       admit_header.frame_id <= header[55:48];
       admit_header.comp_header <= header[15:8];
+      rma_id <= header[95:88];
+      rma_code <= header[87:84];
+      rma_element <= header[79:64];
+      rma_address <= header[63:16];
+      rma_length_ok <= header[15:0] == RMA_WORD_BYTES;
+      rma_header_last <= head_last;
     end
   end
 
@@ -304,13 +324,9 @@ module cps_parser
   // remote memory access request for cps_config
 
   always_ff @(posedge clk) begin
-    if (take_rma) begin
+    if (state_q == STATE_RMA_CHECK) begin
       rma_kind <= rma_bad ? KIND_FAILURE : (rma_write_code ? KIND_WRITE : KIND_READ);
-      rma_respond <= header[87:84] != RMA_WRITE_NO_RESPONSE || rma_bad;
-      rma_id <= header[95:88];
-      rma_code <= header[87:84];
-      rma_element <= header[79:64];
-      rma_address <= header[63:16];
+      rma_respond <= rma_code != RMA_WRITE_NO_RESPONSE || rma_bad;
     end
   end
 
@@ -326,8 +342,13 @@ module cps_parser
   assign parser_sections = state_q == STATE_SECTIONS || (state_q == STATE_ADMIT && admit_grant && message_open_q);
   assign parser_dropping = state_q == STATE_DROP || (state_q == STATE_ADMIT && admit_drop && message_open_q);
 
+  // states that pop every head beat, and the high section, which always pops its beat
+  assign parser_beats = beat_state;
+  assign parser_high_slot = slot_high_q;
+
   // beats bring their own clock through the ingress request
-  assign clock_request = state_q == STATE_ADMIT || state_q == STATE_RMA_ISSUE || slot_high_q || parsed_valid
+  assign clock_request = state_q == STATE_ADMIT || state_q == STATE_RMA_CHECK || state_q == STATE_RMA_ISSUE
+                      || slot_high_q || parsed_valid
                       || event_window || event_layer || event_format || event_type || event_rma_failure;
 
   always_ff @(posedge clk) begin

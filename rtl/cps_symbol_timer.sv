@@ -25,7 +25,7 @@ module cps_symbol_timer
   output logic slice_tick,
   output logic slice_tick_next,
   output logic slice_parity,
-  output logic [1:0] slice_open,
+  output logic [1:0] parity_open,
   output logic [1:0] slice_clear,
   output logic [1:0] slice_clear_next,
   output logic [1:0][SYMBOL_BITS-1:0] parity_tag,
@@ -161,7 +161,6 @@ module cps_symbol_timer
       slice_tick <= 1'b0;
       slice_parity <= 1'b0;
       slice_clear <= '0;
-      slice_open <= '0;
     end else begin
       close_in_flight <= closing;
       close_parity <= tick_parity;
@@ -169,17 +168,29 @@ module cps_symbol_timer
       slice_tick <= close_in_flight;
       slice_parity <= close_parity;
       slice_clear <= clear_in_flight;
-      slice_open[0] <= parity_state[0] == OPEN;
-      slice_open[1] <= parity_state[1] == OPEN;
     end
   end
+
+  assign parity_open[0] = parity_state[0] == OPEN;
+  assign parity_open[1] = parity_state[1] == OPEN;
 
   assign slice_tick_next = close_in_flight;
   assign slice_clear_next = clear_in_flight;
 
   // release of closed parities
-  // a close still on its way holds the parity, because builders show busy two edges after it
+  // a close still on its way holds the parity, because builders show busy two edges after it.
+  // the second edge is held by a local flop, because slice_tick and slice_parity serve the slices
   logic [1:0] release_parity;
+  logic [1:0] close_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      close_held <= '0;
+    end else begin
+      close_held[0] <= close_in_flight & ~close_parity;
+      close_held[1] <= close_in_flight & close_parity;
+    end
+  end
 
   for (genvar p = 0; p < 2; p++) begin : g_release
     logic [LANES-1:0] busy;
@@ -191,7 +202,7 @@ module cps_symbol_timer
     assign release_parity[p] = (parity_state[p] == CLOSED)
       & ~|busy
       & ~(close_in_flight & (close_parity == 1'(p)))
-      & ~(slice_tick & (slice_parity == 1'(p)));
+      & ~close_held[p];
   end
 
   // parity states
@@ -209,15 +220,34 @@ module cps_symbol_timer
     end
   end
 
-  // shadows and DU header fields
+  // symbol tags, shadows and DU header fields
+  // the shadows and header fields are hundreds of flops across the die, so they load an edge
+  // after the decision from registered enables, and nothing reads them that soon. the tags
+  // load at once, because a tick in the next cycle compares them
+  logic [1:0] shadow_load;
+  logic [1:0][1:0] header_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shadow_load <= '0;
+      header_load <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        shadow_load[p] <= opening & (admit_parity == 1'(p));
+        for (int l = 0; l < 2; l++) begin
+          header_load[p][l] <= granting & (admit_parity == 1'(p)) & (admit_layer == 1'(l));
+        end
+      end
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_parity
-    logic opening_here;
-
-    assign opening_here = opening & (admit_parity == 1'(p));
-
     always_ff @(posedge clk) begin
-      if (opening_here) begin
+      if (opening & (admit_parity == 1'(p))) begin
         parity_tag[p] <= admit_symbol;
+      end
+
+      if (shadow_load[p]) begin
         shadow_windows[p] <= windows;
         shadow_carrier[p] <= carrier_prbs;
       end
@@ -225,7 +255,7 @@ module cps_symbol_timer
 
     for (genvar l = 0; l < 2; l++) begin : g_layer
       always_ff @(posedge clk) begin
-        if (granting & (admit_parity == 1'(p)) & (admit_layer == 1'(l))) begin
+        if (header_load[p][l]) begin
           du_headers[p][l] <= admit_header;
         end
       end

@@ -55,6 +55,8 @@ module cps_top
   logic [1:0] bypass_keep;
   logic parser_sections;
   logic parser_dropping;
+  logic parser_beats;
+  logic parser_high_slot;
   logic section_arriving;
   logic ingress_request;
   logic parser_request;
@@ -126,7 +128,7 @@ module cps_top
   logic slice_tick;
   logic slice_tick_next;
   logic slice_parity;
-  logic [1:0] slice_open;
+  logic [1:0] parity_open;
   logic [1:0] slice_clear;
   logic [1:0] slice_clear_next;
   logic [1:0][SYMBOL_BITS-1:0] parity_tag;
@@ -136,13 +138,13 @@ module cps_top
 
   // lanes to builders
 
-  logic [LANES-1:0] table_write_valid;
+  logic [LANES-1:0][1:0][1:0] table_write_target;
   logic [LANES-1:0] table_write_next;
-  logic [LANES-1:0] table_write_parity;
   logic [LANES-1:0] table_write_layer;
   logic [LANES-1:0][6:0] table_write_index;
+  logic [LANES-1:0][15:0] table_write_select_high;
+  logic [LANES-1:0][7:0] table_write_select_low;
   logic [LANES-1:0][SECTION_BITS-1:0] table_write_data;
-  logic [LANES-1:0] table_write_hit;
 
   // builders to egress
 
@@ -206,6 +208,8 @@ module cps_top
     .bypass_keep(bypass_keep),
     .parser_sections(parser_sections),
     .parser_dropping(parser_dropping),
+    .parser_beats(parser_beats),
+    .parser_high_slot(parser_high_slot),
     .section_arriving(section_arriving),
     .event_resync(event_resync),
     .clock_request(ingress_request)
@@ -225,6 +229,8 @@ module cps_top
     .bypass_keep(bypass_keep),
     .parser_sections(parser_sections),
     .parser_dropping(parser_dropping),
+    .parser_beats(parser_beats),
+    .parser_high_slot(parser_high_slot),
     .du_eaxc_0(du_eaxc_0),
     .du_eaxc_1(du_eaxc_1),
     .admit_request(admit_request),
@@ -345,7 +351,7 @@ module cps_top
     .slice_tick(slice_tick),
     .slice_tick_next(slice_tick_next),
     .slice_parity(slice_parity),
-    .slice_open(slice_open),
+    .parity_open(parity_open),
     .slice_clear(slice_clear),
     .slice_clear_next(slice_clear_next),
     .parity_tag(parity_tag),
@@ -372,30 +378,29 @@ module cps_top
       .bcast_beam_entry(bcast_beam_row[BEAM_ENTRY_BITS*ru +: BEAM_ENTRY_BITS]),
       .shadow_window(lane_windows),
       .shadow_carrier(shadow_carrier),
-      .slice_open(slice_open),
+      .parity_open(parity_open),
       .parity_tag(parity_tag),
-      .table_write_valid(table_write_valid[ru]),
+      .table_write_target(table_write_target[ru]),
       .table_write_next(table_write_next[ru]),
-      .table_write_parity(table_write_parity[ru]),
       .table_write_layer(table_write_layer[ru]),
       .table_write_index(table_write_index[ru]),
+      .table_write_select_high(table_write_select_high[ru]),
+      .table_write_select_low(table_write_select_low[ru]),
       .table_write_data(table_write_data[ru]),
-      .table_write_hit(table_write_hit[ru]),
-      .event_late(event_late[ru]),
-      .event_replaced(event_replaced[ru])
+      .event_late(event_late[ru])
     );
 
     cps_builder u_builder (
       .clk(gated_clk[DOMAIN_BUILDER + ru]),
       .reset(reset),
       .clock_request(clock_request[DOMAIN_BUILDER + ru]),
-      .table_write_valid(table_write_valid[ru]),
+      .table_write_target(table_write_target[ru]),
       .table_write_next(table_write_next[ru]),
-      .table_write_parity(table_write_parity[ru]),
       .table_write_layer(table_write_layer[ru]),
       .table_write_index(table_write_index[ru]),
+      .table_write_select_high(table_write_select_high[ru]),
+      .table_write_select_low(table_write_select_low[ru]),
       .table_write_data(table_write_data[ru]),
-      .table_write_hit(table_write_hit[ru]),
       .slice_tick(slice_tick),
       .slice_tick_next(slice_tick_next),
       .slice_parity(slice_parity),
@@ -412,7 +417,8 @@ module cps_top
       .out_last(builder_last[ru]),
       .out_ready(builder_ready[ru]),
       .event_section_sent(event_section_sent[ru]),
-      .event_message_sent(event_message_sent[ru])
+      .event_message_sent(event_message_sent[ru]),
+      .event_replaced(event_replaced[ru])
     );
   end
 
