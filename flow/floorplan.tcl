@@ -39,6 +39,7 @@ set target_utilization 0.54
 set row_height 0.27
 set site_width 0.054
 set track_pitch 0.048
+set track_offset 0.012
 set margin 2.16
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 
@@ -164,8 +165,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Half of each channel's rows stay free for the SRAM hold buffers and the
-# later ECO, so the channels get a partial blockage.
+# Global placement may fill only half of each channel's rows. The rest is
+# left for the SRAM hold buffers and the later ECO.
 set channel_density 50
 for {set column 0} {$column < $columns} {incr column} {
   set x0 [expr {$margin + $west_region + $column * $column_pitch + $table_width}]
@@ -203,27 +204,28 @@ foreach row [$block getRows] {
 # West and east pins are on M4, north and south pins on M5, each on a track
 # and spread in order over its share of the edge.
 proc place_edge_pins {names edge from to} {
-  global die_width die_height pin_layer_horizontal pin_layer_vertical track_pitch
+  global die_width die_height pin_layer_horizontal pin_layer_vertical track_pitch track_offset
   set count [llength $names]
   set step [expr {($to - $from) / max($count, 1)}]
   set index 0
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $step}]
+    set track [expr {[snap [expr {$along - $track_offset}] $track_pitch] + $track_offset}]
     switch $edge {
       west {
-        set location [list 0.1 [expr {[snap [expr {$along - 0.012}] $track_pitch] + 0.012}]]
+        set location [list 0.1 $track]
         place_pin -pin_name $name -layer $pin_layer_horizontal -location $location -pin_size {0.2 0.024} -force_to_die_boundary
       }
       east {
-        set location [list [expr {$die_width - 0.1}] [expr {[snap [expr {$along - 0.012}] $track_pitch] + 0.012}]]
+        set location [list [expr {$die_width - 0.1}] $track]
         place_pin -pin_name $name -layer $pin_layer_horizontal -location $location -pin_size {0.2 0.024} -force_to_die_boundary
       }
       south {
-        set location [list [expr {[snap [expr {$along - 0.012}] $track_pitch] + 0.012}] 0.1]
+        set location [list $track 0.1]
         place_pin -pin_name $name -layer $pin_layer_vertical -location $location -pin_size {0.024 0.2} -force_to_die_boundary
       }
       north {
-        set location [list [expr {[snap [expr {$along - 0.012}] $track_pitch] + 0.012}] [expr {$die_height - 0.1}]]
+        set location [list $track [expr {$die_height - 0.1}]]
         place_pin -pin_name $name -layer $pin_layer_vertical -location $location -pin_size {0.024 0.2} -force_to_die_boundary
       }
     }
@@ -240,10 +242,10 @@ proc bus {name width} {
 }
 
 # ingress: low half of the beat below mid height, high half above, controls between
-set west_low [concat [bus in_tdata 128] [bus in_tkeep 16] in_tlast in_tvalid in_tready]
-place_edge_pins [lrange $west_low 0 63] west [expr {$die_height * 0.1}] [expr {$die_height * 0.45}]
-place_edge_pins [lrange $west_low 128 end] west [expr {$die_height * 0.45}] [expr {$die_height * 0.55}]
-place_edge_pins [lrange $west_low 64 127] west [expr {$die_height * 0.55}] [expr {$die_height * 0.9}]
+set west_pins [concat [bus in_tdata 128] [bus in_tkeep 16] in_tlast in_tvalid in_tready]
+place_edge_pins [lrange $west_pins 0 63] west [expr {$die_height * 0.1}] [expr {$die_height * 0.45}]
+place_edge_pins [lrange $west_pins 128 end] west [expr {$die_height * 0.45}] [expr {$die_height * 0.55}]
+place_edge_pins [lrange $west_pins 64 127] west [expr {$die_height * 0.55}] [expr {$die_height * 0.9}]
 
 # egress across the middle of the east edge
 set east_pins [concat [bus eg_tdata 128] [bus eg_tkeep 16] eg_tlast [bus eg_tdest 4] eg_tvalid eg_tready]

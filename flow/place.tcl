@@ -79,16 +79,19 @@ source $flow_dir/scan_stitch.tcl
 source $flow_dir/spare_cells.tcl
 
 # repair
+# scan_en is held constant in both modes, and repair leaves a constant net alone, so its case
+# analysis is lifted while ports and nets are buffered. Its tree then serves the shift mode.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 estimate_parasitics -placement
 
 # timing at the slow corner, ideal clocks
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.rpt
 set timing [open $reports/timing.txt w]
 puts $timing "wns ps [format %.1f [sta::worst_slack -max]]"
 puts $timing "tns ps [format %.1f [sta::total_negative_slack -max]]"

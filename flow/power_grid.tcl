@@ -20,16 +20,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strap pitch from the drop budget
 # The worst cell sits midway between two M9 straps on a rail fed from both
 # ends, so the drop is j*r*P^2/8 along the rail plus j*P*R through the via
-# stack, with j the current per um of rail and P the strap pitch.
-# A third of the 14 mV is held back for the uncertainty of the power estimate.
+# stack, with j the current per um of rail and P the strap pitch. A third of
+# the 14 mV is held back for the uncertainty of the power estimate, and the
+# current density is doubled for placement locally twice as dense as average.
 set supply 0.7
 set drop_budget [expr {0.02 * $supply * 2.0 / 3.0}]
 set cell_power 0.040
 set current_peaking 2.0
 set rail_width 0.018
 set rail_pitch 0.54
+
+# M1 and M2 in parallel at the sign-off sheet resistances, and a four-column
+# stack with its single V5 cut
 set rail_ohms [expr {1.0 / ($rail_width / 1.268 + $rail_width / 0.832)}]
-set stack_ohms 20.0
+set stack_ohms 30.0
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -46,7 +50,7 @@ set max_pitch [expr {(-$b + sqrt($b * $b + 4.0 * $a * $drop_budget)) / (2.0 * $a
 set strap_width 1.6
 set strap_spacing 1.2
 set pair_width [expr {2.0 * $strap_width + $strap_spacing}]
-set half [expr {$pair_width / 2.0 + 0.3}]
+set pair_clearance [expr {$pair_width / 2.0 + 0.3}]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
@@ -69,18 +73,20 @@ foreach segment [lsort -command {apply {{a b} {expr {([lindex $a 1] - [lindex $a
   lassign $segment x0 x1
   set covered 0
   foreach centre $centres {
-    if {$centre >= $x0 + $half && $centre <= $x1 - $half} {
+    if {$centre >= $x0 + $pair_clearance && $centre <= $x1 - $pair_clearance} {
       set covered 1
       break
     }
   }
   if {$covered} continue
-  if {$x1 - $x0 < 2.0 * $half} {
+  if {$x1 - $x0 < 2.0 * $pair_clearance} {
     error "row segment from $x0 to $x1 um is too narrow for a strap pair"
   }
   lappend centres [expr {($x0 + $x1) / 2.0}]
 }
 
+# A rail that ends at the core edge is fed from one side only, so the outer
+# pairs stand within half a pitch of the edge.
 set centres [lsort -real -unique $centres]
 set filled {}
 set previous [expr {$core_left - $max_pitch / 2.0}]
@@ -116,8 +122,10 @@ set joint_pitch [expr {6 * $rail_pitch}]
 add_pdn_stripe -grid core -layer M8 -width $joint_width -spacing [expr {$joint_pitch / 2.0 - $joint_width}] \
   -pitch $joint_pitch -offset [expr {$rail_pitch / 4.0}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-# V6 and V8 arrays break the spacing rules at the default pitch
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# V6 and V8 arrays break the spacing rules at the default pitch. Four columns
+# keep each stack narrow, so that vertical signals on M3, M5 and M7 can still
+# pass under the strap.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid

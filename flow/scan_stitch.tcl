@@ -5,11 +5,6 @@ set block [ord::get_db_block]
 # branches, so a hop between gated domains is an ordinary hold check that
 # hold repair covers. No lockup latches are inserted.
 
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # slices of a list sorted on one coordinate, equal in count to within one
 proc split_even {items parts} {
   set count [llength $items]
@@ -25,8 +20,8 @@ proc split_even {items parts} {
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [centre_of $inst] x y
-    lappend flops [list $inst $x $y]
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
 if {[llength $flops] < $scan_chains} {
@@ -36,10 +31,11 @@ if {[llength $flops] < $scan_chains} {
 # chain order
 # Chain i takes the i-th strip of the die from the west, with as many flops
 # as every other strip. Inside it the chain snakes down and up an even
-# number of columns, so it starts and ends at the north edge beside its ports.
+# number of columns of about 250 flops, so it starts and ends at the north
+# edge beside its ports.
 set chains {}
 foreach strip [split_even [lsort -integer -index 1 $flops] $scan_chains] {
-  set columns [expr {2 * max(1, int(round(sqrt([llength $strip]) / 12.0)))}]
+  set columns [expr {2 * max(1, ([llength $strip] + 250) / 500)}]
   set order {}
   set column 0
   foreach part [split_even [lsort -integer -index 1 $strip] $columns] {
