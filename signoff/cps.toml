@@ -35,3 +35,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement and rewire the scan ports"
+
+# rst_n is asserted asynchronously and reaches only the first stage of cps_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, asserted and released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the synchronizer flops are kept out of the scan chains, so in scan shift rst_n still reaches only their first stage"
