@@ -210,15 +210,16 @@ each, so with 1.268 and 0.832 ohm per square a rail has r = 27.9 ohm/um. The
 cells draw 57.1 mA over about 19,900 um2 of rows, and each rail feeds 0.54 um
 of row height. With the density doubled for locally dense placement, a rail
 carries j = 3.10 uA for each micrometre. A rail fed by via stacks P apart
-drops j r P^2 / 8 at its middle, and each stack of about R = 20 ohm carries
-j P, so
+drops j r P^2 / 8 at its middle, and each stack carries j P. A stack is
+limited to four cut columns, so that vertical signals on M3, M5 and M7 can
+pass under the strap, and its single V5 cut brings it to about R = 30 ohm, so
 
-    j r P^2 / 8 + j P R <= 9.33 mV  gives  P <= 26.7 um.
+    j r P^2 / 8 + j P R <= 9.33 mV  gives  P <= 25.4 um.
 
 The power-grid stage computes this bound from the rows of the database and
 places 1.6 um M9 strap pairs over the middle of every SRAM, inside every row
 segment that no pair crosses, and between any two pairs further apart than
-the bound. The six-lane floorplan gets 13 pairs (run p1). The drop itself is
+the bound. The six-lane floorplan gets 13 pairs (run p2). The drop itself is
 measured by the sign-off command on the routed database.
 
 Verification

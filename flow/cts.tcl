@@ -1,0 +1,403 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+
+set reports $::env(CPS_REPORTS)
+file mkdir $reports
+
+# slow corner for setup, fast corner for hold
+set corners [lsort -unique [concat $setup_corner $hold_corners]]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $corner_liberty($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(CPS_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+read_constraints $sdc_func
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+
+proc is_flop {master_name} {
+  return [regexp {^(DFF|SDF)} $master_name]
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock gate cluster
+# Every gate sits beside the clock root at the die centre with its enable flop
+# next to it. If placement left them elsewhere they are moved here, because an
+# enable has almost no clock latency to hide behind.
+set die [$block getDieArea]
+set root_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set root_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set cluster_radius 10.0
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] == 0} {
+  error "no clock gates found"
+}
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+
+set outside 0
+foreach gate $gates {
+  lassign [centre $gate] x y
+  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  if {[microns $distance] > $cluster_radius} {
+    incr outside
+  }
+}
+
+if {$outside > 0} {
+  puts "cts: $outside of [llength $gates] clock gates lie over $cluster_radius um from the die centre, placing the cluster"
+  set columns 4
+  set column_pitch 3.0
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [expr {([llength $gates] + $columns - 1) / $columns}]
+  set index 0
+  foreach gate $gates {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    set x [expr {$root_x + round(($column - $columns / 2.0) * $column_pitch * $dbu)}]
+    set y [expr {$root_y + ($row - $rows / 2) * $row_height}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set enable_net [[$gate findITerm ENA] getNet]
+    foreach iterm [$enable_net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [is_flop [[$driver getMaster] getName]]} {
+        $driver setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+        $driver setPlacementStatus PLACED
+      }
+    }
+    incr index
+  }
+  detailed_placement
+}
+
+# sram clock pins
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the flops. Their clock pins are taken off before the tree is built
+# and hung on their own domain's register tree after it.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# clock tree
+set root_buffer [lindex $clock_buffers end]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+# every net of the buffered tree below a root net, and the flops it clocks
+proc clock_tree {root_net} {
+  set tree_nets {}
+  set flops {}
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master_name]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[is_flop $master_name]} {
+        lappend flops $inst
+      }
+    }
+  }
+  return [list $tree_nets $flops]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc nearest_nets {nets x y count} {
+  set distances {}
+  foreach net $nets {
+    lassign [centre [[net_driver $net] getInst]] net_x net_y
+    lappend distances [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+  }
+  return [lrange [lsort -integer -index 1 $distances] 0 [expr {$count - 1}]]
+}
+
+# sram clock buffers
+# A macro clock pin loads 25 fF, which would slow the whole leaf it hangs on.
+# Each pin therefore gets a buffer of its own just outside its pin edge. The
+# buffer is tried on each of the eight nets of its domain's tree nearest to it
+# and kept on the one that brings the pin closest to the mean arrival at the
+# domain's flops.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set sram_trees {}
+foreach entry $sram_pins {
+  lassign $entry iterm net_name
+  lassign [clock_tree [$block findNet $net_name]] nets flops
+  if {[llength $flops] == 0} {
+    error "clock net $net_name of [[$iterm getInst] getName] reaches no register"
+  }
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [arrival [$flop findITerm CLK]]}]
+  }
+  lappend sram_trees [list $iterm $nets [expr {$sum / [llength $flops]}]]
+}
+
+set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set pin_clearance 6.0
+set candidates 8
+set sram_buffers {}
+set index 0
+foreach entry $sram_trees {
+  lassign $entry iterm nets target
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [[$iterm getInst] getBBox]
+  set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set x [expr {$pin_x + $outward * round($pin_clearance * $dbu)}]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block sram_clknet_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  lappend sram_buffers [list $iterm [$buffer findITerm A] [nearest_nets $nets $x $pin_y $candidates] $target]
+  incr index
+}
+
+set trials [dict create]
+for {set trial 0} {$trial < $candidates} {incr trial} {
+  foreach entry $sram_buffers {
+    lassign $entry iterm input nearest
+    set candidate [lindex $nearest [expr {min($trial, [llength $nearest] - 1)}]]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [lindex $candidate 0]
+  }
+  estimate_parasitics -placement
+  foreach entry $sram_buffers {
+    lassign $entry iterm input
+    dict lappend trials [pin_name $iterm] [arrival $iterm]
+  }
+}
+
+set sram_report {}
+foreach entry $sram_buffers {
+  lassign $entry iterm input nearest target
+  set best 0
+  set arrivals [dict get $trials [pin_name $iterm]]
+  for {set trial 0} {$trial < [llength $nearest]} {incr trial} {
+    if {abs([lindex $arrivals $trial] - $target) < abs([lindex $arrivals $best] - $target)} {
+      set best $trial
+    }
+  }
+  lassign [lindex $nearest $best] net distance
+  $input disconnect
+  $input connect $net
+  lappend sram_report [list $iterm $net [microns $distance] $target]
+}
+
+# the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+
+# timing repair
+# Setup is repaired with a little margin for routing. The hold cells are
+# barred with the other weak cells, so they are released for hold repair only.
+set setup_margin 10
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $hold_cells
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set clock_sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_flop [$master getName]] && ![$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+      lappend clock_sinks [list [$master isBlock] "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+
+# The slow corner gives every late arrival and the fast corner every early
+# one, so late arrivals are read as SS and early arrivals as FF.
+proc arrival_summary {pins property} {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property [get_pins $pin] $property]
+  }
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set count [llength $values]
+  if {$count == 0} {
+    return [list 0 0 0 0 0]
+  }
+  set low [lindex $values 0]
+  set high [lindex $values end]
+  return [list $count $low [expr {$sum / $count}] $high [expr {$high - $low}]]
+}
+
+set register_pins {}
+set macro_pins {}
+foreach sink $clock_sinks {
+  lassign $sink is_macro pin
+  if {$is_macro} {
+    lappend macro_pins $pin
+  } else {
+    lappend register_pins $pin
+  }
+}
+
+# registers on port paths
+set port_cells {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_cells [get_full_name [get_cells -quiet -of_objects [$path_end pin]]]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_cells [get_full_name [get_cells -quiet -of_objects [[[$path_end path] start_path] pin]]]
+}
+set port_registers {}
+foreach cell [lsort -unique $port_cells] {
+  if {$cell eq ""} continue
+  foreach pin [get_pins -of_objects [get_cells $cell]] {
+    if {[get_property $pin is_register_clock]} {
+      lappend port_registers [get_full_name $pin]
+    }
+  }
+}
+
+# domains, the free clock and one for each gate
+set domains [list free [[$block findBTerm clk] getNet]]
+foreach gate $gates {
+  lappend domains [$gate getName] [[$gate findITerm GCLK] getNet]
+}
+
+set slvt 0
+set cells 0
+set clock_buffer_count 0
+set hold_buffer_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[string match clkbuf* [$inst getName]]} {
+    incr clock_buffer_count
+  }
+  if {[lsearch $hold_cells [$master getName]] >= 0 || [string match hold* [$inst getName]]} {
+    incr hold_buffer_count
+  }
+}
+
+set report [open $reports/cts.txt w]
+puts $report "corner  setup wns ps  setup tns ps  hold wns ps  hold tns ps"
+foreach corner $corners {
+  puts $report [format "%-6s  %12.1f  %12.1f  %11.1f  %11.1f" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+puts $report ""
+puts $report "clock arrival ps        count       min      mean       max    spread"
+foreach {label property} [list "$setup_corner late" arrival_max_rise "[lindex $hold_corners 0] early" arrival_min_rise] {
+  foreach {group pins} [list registers $register_pins macros $macro_pins all [concat $register_pins $macro_pins] "port registers" $port_registers] {
+    lassign [arrival_summary $pins $property] count low mean high spread
+    puts $report [format "%-8s %-14s %6d %9.1f %9.1f %9.1f %9.1f" $label $group $count $low $mean $high $spread]
+  }
+}
+set slew 0.0
+foreach pin [concat $register_pins $macro_pins] {
+  set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+}
+puts $report ""
+puts $report "clock pin slew ps       [format %.1f $slew] ($setup_corner)"
+puts $report ""
+puts $report "$setup_corner late arrival ps by domain   count       min      mean       max"
+foreach {domain net} $domains {
+  set pins {}
+  foreach flop [lindex [clock_tree $net] 1] {
+    lappend pins [pin_name [$flop findITerm CLK]]
+  }
+  lassign [arrival_summary $pins arrival_max_rise] count low mean high
+  puts $report [format "%-38s %6d %9.1f %9.1f %9.1f" $domain $count $low $mean $high]
+}
+puts $report ""
+puts $report "clock buffers           $clock_buffer_count"
+puts $report "hold buffers            $hold_buffer_count"
+puts $report "standard cells          $cells"
+puts $report "slvt share              [format %.3f [expr {double($slvt) / $cells}]]"
+puts $report ""
+puts $report "sram clock pin, tree net, distance um, domain mean ps, pin arrival ps"
+foreach entry $sram_report {
+  lassign $entry iterm net distance target
+  puts $report [format "%s %s %.1f %.1f %.1f" [pin_name $iterm] [$net getName] $distance $target [arrival $iterm]]
+}
+close $report
+
+report_clock_skew -setup > $reports/clock_skew.txt
+report_cts -out_file $reports/cts_tree.txt
+report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format end > $reports/setup_paths.txt
+report_checks -path_delay max -scenes $setup_corner -format full_clock_expanded >> $reports/setup_paths.txt
+foreach corner $hold_corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -format end > $reports/hold_paths_$corner.txt
+}
+
+write_db $::env(CPS_OUT)
