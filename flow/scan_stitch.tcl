@@ -85,6 +85,9 @@ foreach order $chains {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $old
+    } elseif {[$old getName] eq [$port getName]} {
+      # a net left with the port's name would merge with the port in the written netlist
+      $old rename scan_tie_$chain
     }
   }
 

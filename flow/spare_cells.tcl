@@ -73,6 +73,8 @@ dict for {lane points} $lanes {
     lappend cells $inst
     incr index
   }
+  # supplies are joined first, since global_connect leaves dont_touch cells alone
+  global_connect
   foreach cell $cells {
     $cell setDoNotTouch 1
   }

@@ -68,7 +68,9 @@ splitnets
 opt_clean -purge
 
 # ties
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+# every constant pin gets a tie cell of its own, placed beside it, because one shared tie
+# net would cross the die and break the slew limit
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}[list $synth_driver A Y]
 
 # reports
