@@ -106,7 +106,7 @@ module cps_ingress
       MODE_SECTION: begin
         if (accept && in_tlast) begin
           mode_d = MODE_HEADER;
-        end else if (queue_empty && parser_dropping) begin
+        end else if (parser_dropping) begin
           mode_d = MODE_FREE;
         end
       end

@@ -468,27 +468,23 @@ module cps_tb;
 
   // runs
 
-  task automatic test_workload();
-    logic [15:0] symbols[7];
-    int ready_edge[7];
-    int first_tick;
-    int total_sections;
-    real figure;
-    logic [63:0] missing;
-    cycle_limit = 12000;
-    setup_reset();
-    configure_full_overlap();
-    symbols[0] = make_symbol(0, 0, 0);
-    for (int k = 1; k < 7; k++) begin
+  // full symbols of one-PRB sections in both layers after the ticked symbol, each
+  // ticked ten edges after its last beat
+  task automatic send_full_symbols(logic [15:0] previous, int count, output int first_tick);
+    logic [15:0] symbols[];
+    int ready_edge[];
+    int tick_edge;
+    symbols = new[count + 1];
+    ready_edge = new[count + 1];
+    symbols[0] = previous;
+    for (int k = 1; k <= count; k++) begin
       symbols[k] = symbol_after(symbols[k-1], 1);
       ready_edge[k] = -1;
     end
-    send_tick(symbols[0]);
-    wait_cycles(4);
-    first_tick = -1;
+    tick_edge = -1;
     fork
       begin
-        for (int k = 1; k < 7; k++) begin
+        for (int k = 1; k <= count; k++) begin
           for (int l = 0; l < 2; l++) begin
             send_prbs(symbols[k], l, 0, WINDOW_PRBS);
           end
@@ -496,18 +492,34 @@ module cps_tb;
         end
       end
       begin
-        for (int k = 1; k < 7; k++) begin
+        for (int k = 1; k <= count; k++) begin
           while (ready_edge[k] < 0 || cycle < ready_edge[k]) begin
             wait_cycles(1);
           end
           send_tick(symbols[k]);
           if (k == 1) begin
-            first_tick = last_tick_edge;
-            check_latency(first_tick);
+            tick_edge = last_tick_edge;
+            check_latency(tick_edge);
           end
         end
       end
     join
+    first_tick = tick_edge;
+  endtask
+
+  task automatic test_workload();
+    logic [15:0] symbol;
+    int first_tick;
+    int total_sections;
+    real figure;
+    logic [63:0] missing;
+    cycle_limit = 12000;
+    setup_reset();
+    configure_full_overlap();
+    symbol = make_symbol(0, 0, 0);
+    send_tick(symbol);
+    wait_cycles(4);
+    send_full_symbols(symbol, 6, first_tick);
     wait_egress_done();
     total_sections = 6 * 2 * WINDOW_PRBS;
     figure = real'(model.last_egress_edge - first_tick) / real'(total_sections);
@@ -551,7 +563,9 @@ module cps_tb;
 
   task automatic test_config();
     stream_message message;
-    cycle_limit = 12000;
+    logic [15:0] symbol;
+    int first_tick;
+    cycle_limit = 70000;
     setup_reset();
 
     // reset values, and rows never written since power-up
@@ -673,11 +687,26 @@ module cps_tb;
       rma_write(48'h030 + 48'(r), {$urandom, $urandom, $urandom, $urandom});
     end
     check_counters();
+
+    // counts past 0x4000: 64 full symbols to every RU, read after every 16
+    configure_full_overlap();
+    symbol = make_symbol(4, 0, 0);
+    send_tick(symbol);
+    wait_cycles(4);
+    for (int round = 0; round < 4; round++) begin
+      send_full_symbols(symbol, 16, first_tick);
+      symbol = symbol_after(symbol, 16);
+      check_counters();
+    end
+    for (int r = 0; r < model.lanes; r++) begin
+      expect_ru(r, COUNT_SECTIONS_SENT, 64 * 2 * WINDOW_PRBS);
+    end
   endtask
 
   // beats that meet in the bypass register and the fifo
   task automatic flow_patterns(logic [15:0] symbol);
     logic [63:0] sections[$];
+    int span;
 
     // a header straight after a section beat, and the reverse
     one_prb_sections(sections, 0, 6, 8);
@@ -713,6 +742,17 @@ module cps_tb;
     sections[3][15] = 1'b1;
     send_cplane(symbol, 1, sections, 8'h79);
     rma_read(48'h000);
+
+    // the rest of a cut message carries no section to store, so only fifo space may hold
+    // it back. Eight cycles are allowed for the block to see the ef section
+    one_prb_sections(sections, 70, 40, 8);
+    sections[2][15] = 1'b1;
+    send_cplane(symbol, 0, sections, 8'h7e);
+    span = accept_edges[accept_edges.size() - 1] - accept_edges[2];
+    $display("admission: 18 beats after an ef section taken in %0d cycles", span);
+    if (span > 18 + 8) begin
+      model.fail($sformatf("18 beats after an ef section took %0d cycles, limit %0d", span, 18 + 8));
+    end
 
     // a message dropped whole, then one admitted straight after it
     one_prb_sections(sections, 100, 8, 8);
@@ -763,13 +803,16 @@ module cps_tb;
     int first_edge;
     int span;
     int ticks[6];
-    cycle_limit = 9000;
+    cycle_limit = 12000;
     setup_reset();
     write_global(273, 1);
     for (int r = 0; r < model.lanes; r++) begin
       write_window(r, 16 * r, 48);
     end
     write_beams(0, 8);
+    for (int r = 0; r < model.lanes; r++) begin
+      rma_write(48'h108 + 48'(r), beam_word(8'(1 << r)));
+    end
     wait_responses();
     symbol = make_symbol(3, 0, 0);
     send_tick(symbol);
@@ -810,6 +853,33 @@ module cps_tb;
     symbol = symbol_after(symbol, 1);
     flow_patterns(symbol);
 
+    // every RU alone at a tick, through an idle egress: rows 8 and up enable one RU
+    for (int r = 0; r < model.lanes; r++) begin
+      symbol = symbol_after(symbol, 1);
+      sections.delete();
+      for (int i = 0; i < 5; i++) begin
+        sections.push_back(make_section(i, 16 * r + 4 + 6 * i, 3, 8 + r));
+      end
+      send_cplane(symbol, r % 2, sections, 8'(r));
+      tick_at(last_accept_edge + 7, symbol);
+      check_latency(last_tick_edge);
+      wait_quiet();
+    end
+
+    // a tick whose sections reach no RU, with the next symbol ticked at the following
+    // edge: RU 1 starts at once, because the first tick left its builder idle
+    send_cplane(symbol_after(symbol, 1), 0, '{make_section(1, 200, 4, 8)}, 8'h43);
+    sections.delete();
+    for (int i = 0; i < 3; i++) begin
+      sections.push_back(make_section(2 + i, 20 + 9 * i, 4, 9));
+    end
+    send_cplane(symbol_after(symbol, 2), 1, sections, 8'h44);
+    tick_at(last_accept_edge + 7, symbol_after(symbol, 1));
+    send_tick(symbol_after(symbol, 2));
+    check_latency(last_tick_edge);
+    wait_quiet();
+    symbol = symbol_after(symbol, 2);
+
     // first beats after a long idle, with every gated clock stopped
     wait_cycles(400);
     rma_read(48'h001);
@@ -828,9 +898,10 @@ module cps_tb;
   task automatic test_busy_tick();
     logic [15:0] base;
     logic [15:0] symbols[262];
+    logic [63:0] sections[$];
     int ready_edge[261];
     int tick_edge[261];
-    cycle_limit = 16000;
+    cycle_limit = 19000;
     setup_reset();
     configure_full_overlap();
     base = make_symbol(5, 1, 10);
@@ -903,13 +974,33 @@ module cps_tb;
     check_counters();
     expect_global(COUNT_OVERRUN, 1);
 
+    // no bitmap leaks into the walk of another: the entries of each symbol and layer lie
+    // on their own residue of the index modulo 4, which rotates so that every bitmap
+    // holds every residue, and each tick comes after the next symbol is written
+    for (int k = 1; k <= 9; k++) begin
+      if (k <= 8) begin
+        for (int l = 0; l < 2; l++) begin
+          sections.delete();
+          for (int i = (k + 2 * l + k / 5) % 4; i < WINDOW_PRBS; i += 4) begin
+            sections.push_back(make_section(i, i, 1, i % 4));
+          end
+          send_cplane(symbol_after(base, 10 + k), l, sections);
+        end
+      end
+      if (k >= 2) begin
+        wait_cycles(12);
+        send_tick(symbol_after(base, 9 + k));
+      end
+    end
+    check_counters();
+
     // one tick every few cycles, past the wrap of the sequence IDs of RU 0
     for (int r = 1; r < model.lanes; r++) begin
       write_window(r, 0, 0);
     end
     rma_write(48'h030, '0);
     wait_responses();
-    symbols[0] = symbol_after(base, 11);
+    symbols[0] = symbol_after(base, 19);
     for (int i = 0; i < 261; i++) begin
       symbols[i+1] = symbol_after(symbols[i], 1);
       ready_edge[i] = -1;
