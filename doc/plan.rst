@@ -137,6 +137,20 @@ gate enable is forced on while reset is asserted and for one cycle after, so
 that gated flops see the reset edge. The beam map SRAM is not cleared by
 reset.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the gate cluster at the die centre with BUFx4 to BUFx12
+LVT buffers, wire estimated on M5. The SRAM clock pins are taken off the nets
+before the tree is built, since the tree builder would otherwise give the
+macros a tree of their own clocked well ahead of the flops. After it each pin
+is hung on its own domain's tree through one buffer, on the nearest tree net
+that brings the pin closest to the domain's mean arrival. The port constraints
+are read again after the tree, so that the port budgets count from the mean
+clock arrival, and setup and hold are repaired at SS and FF. Insertion delay
+and skew are measured by the project's own clock report on the final database
+(run records), because the sign-off figures count registers only.
+
 Scan
 ----
 
@@ -153,9 +167,13 @@ Macros are 12 fakeram_256x64 (16.72 x 42.0 um), one fakeram_256x128 (16.72 x
 84.0 um) and two fakeregfile_128x64 (8.36 x 33.6 um), 10,393 um2 in all. Their
 signal pins lie on one vertical M4 edge, so they are placed in R0 or MY only.
 The outline is a rectangle twice as wide as it is tall, sized so that cells
-and macros fill 54% of the core at the start. The floorplan stage computes it
-from the measured area of the netlist after the scan swap and writes the
-figures to its report.
+and macros fill 54% of the core at the start. It was fixed at RTL freeze from
+the measured area of the frozen netlist after the scan swap, 8,691.7 um2 of
+standard cells (58,388 cells with tie cells) and 10,393.2 um2 of macros. That
+gives a core of at least 35,342 um2, rounded up to whole rows as 268.38 x
+132.03 um (35,434 um2) inside a die of 272.70 x 136.35 um with 2.16 um
+margins, at 53.9% starting utilization. The floorplan stage keeps these figures, so an ECO keeps the
+outline.
 
 ========= ===================================================================
 Region    Contents
@@ -245,6 +263,20 @@ Run              Purpose
 ``rewrite``      review case R6 and replaced entries
 ``drops``        every drop counter
 ================ =============================================================
+
+Timing of the level
+-------------------
+
+The block is one flat level with no hardened partition, so the flat timing
+of the sign-off command on the final layout is the top's own timing. No
+separate flat analysis across levels is needed.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names for it. A later change
+needs a reason from a report, a review or a failing test, and goes in as an
+ECO.
 
 ECO
 ---

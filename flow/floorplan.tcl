@@ -41,7 +41,13 @@ set site_width 0.054
 set track_pitch 0.048
 set track_offset 0.012
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+
+# The outline was fixed at RTL freeze from the frozen netlist's 8,691.7 um2 of
+# cells and 10,393.2 um2 of macros, and no longer follows the netlist, so that
+# an ECO keeps it.
+set frozen_cell_area 8691.7
+set frozen_macro_area 10393.2
+set core_target [expr {($frozen_cell_area + $frozen_macro_area) / $target_utilization}]
 
 # (2H - 2m)(H - 2m) = core area, solved for the die height H
 set die_height [expr {(6.0 * $margin + sqrt(36.0 * $margin * $margin - 8.0 * (4.0 * $margin * $margin - $core_target))) / 4.0}]

@@ -55,8 +55,10 @@ report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format
 
 # repair with routed wires
 # Setup and hold are repaired again on the global routes, whose parasitics
-# are closer to the final ones than the placement estimate.
-set hold_margin 10
+# are closer to the final ones than the placement estimate. Hold keeps 14 ps,
+# because the first routed run lost 12 ps of it to extraction on SRAM inputs.
+# A margin of 20 ps sent repair through thousands of scan inputs.
+set hold_margin 14
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
