@@ -274,7 +274,7 @@ separate flat analysis across levels is needed.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that the README names for it. A later change
+The RTL is frozen at commit 4880dd9. A later change
 needs a reason from a report, a review or a failing test, and goes in as an
 ECO.
 

@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow. Slack is at the SS corner with ideal clocks
 before the clock tree, with 5% derates, 10% on the SRAMs and 28 ps of setup
-uncertainty. Overflow is the global-route estimate at placement. A record of
-each run that decided something follows the table.
+uncertainty. Overflow is the global-route estimate at placement. Rows that
+reach sign-off give the sign-off command's slack with extracted parasitics
+and propagated clocks instead, hold at FF, and the router's violations. A
+record of each run that decided something follows the table.
 
 ===== =========== ================ ======== ============ ======== ========== ===== ==================
 Run   Commit      Stage reached    WNS (ps) TNS (ps)     Hold (ps) Overflow  DRC   Area (um2)
@@ -16,6 +18,10 @@ p0    before      placement        -560.2   -641,807     n/a      n/a        n/a
       c612438
 p1    f380acb     placement        -9.9     -163.4       +9.5     6,588      n/a   11,300 placed, 19,218
                                                                                    with macros
+p2    62bc489     placement        +63.2    0.0          n/a      0          n/a   8,676 synthesized
+r1    0abb0c8     sign-off         +15.4    0.0          -1.9     0          0     9,594 placed, 66,422
+      with                                                                         cells
+      6c40a74
 ===== =========== ================ ======== ============ ======== ========== ===== ==================
 
 .. toctree::
@@ -23,3 +29,4 @@ p1    f380acb     placement        -9.9     -163.4       +9.5     6,588      n/a
    s1_lane_count
    p0_eight_lane_trial
    p1_six_lane_placement
+   r1_first_routed

@@ -9,39 +9,53 @@ each RU its own messages, one per layer in PRB order, merged onto one egress
 stream tagged by RU. It is one flat block in ASAP7 at 1.0625 GHz, with six RU
 lanes and 15 SRAMs.
 
-![placement of run p1](runs/pictures/placement_p1.png)
+![routed layout of run r1, signal layers M3 to M7](runs/pictures/layout_r1.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in place; the clock tree, routing and the full sign-off
-run are the next work (see Status).
+The design is **not signed off**. It has been taken from RTL to GDS once
+(run r1) and the whole sign-off command has run on it. That run's misses, and
+the fixes made since, are listed in `signoff/pending` and in
+`runs/r1_first_routed.rst`.
+
+The RTL is frozen at commit 4880dd9. The outline was fixed then from the
+frozen netlist's measured area, 8,691.7 um2 of standard cells and
+10,393.2 um2 of macros, at 54% starting utilization and 2:1
+(specification, RTL freeze and Floorplan). A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 941.176 ps, setup uncertainty 28 ps | WNS -9.9 ps, TNS -163 ps at placement, ideal clocks | p1, f380acb |
-| hold at FF | uncertainty 8 ps | not measured (no clock tree yet) | |
-| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0508 (ratio 1.017) | bench, 9a3f8b4 |
-| section accepted to table write | 10 edges | 9 edges by design, checked by the ``admission`` run | bench, c612438 |
-| tick to first egress beat | 9 edges | 7 edges by design, checked by the ``admission`` run | bench, c612438 |
-| cells | about 50,000 | 59,485 synthesized (54,602 without ABC buffers) | s2, 4420558 |
-| SLVT share | at most 32% of cells | 0% at placement (no timing repair has used SLVT yet) | p1, f380acb |
-| idle standard-cell power | at most 15% of full load | not measured (needs the final netlist) | |
-| static IR drop | at most 2% per rail | not measured (needs the routed database) | |
-| outline | 2:1 at 54% starting utilization | 272.70 x 136.35 um die, 53.8% | p1, f380acb |
-| scan | eight chains within 5% | eight chains of 1,461 flops | p1, f380acb |
-| mutants, coverage | signoff's bars | 28 of 30 and 18 of 20 control mutants caught; 99.7% of lines, 99.1% of branches; four survivors still need better tests | bench, 9a3f8b4 |
+| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +15.4 ps, extracted parasitics | r1, 0abb0c8 |
+| hold at FF | uncertainty 8 ps | -1.9 ps on 2 endpoints (miss) | r1, 0abb0c8 |
+| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | bench, 4880dd9 |
+| section accepted to table write | 10 edges | 9 edges by design, checked by the ``admission`` run | bench, 4880dd9 |
+| tick to first egress beat | 9 edges | 7 edges by design, checked by the ``admission`` run | bench, 4880dd9 |
+| cells | about 50,000 | 58,388 synthesized, 66,422 placed with tree, repair and hold buffers | r1, 0abb0c8 |
+| SLVT share | at most 32% of cells | 0.15% | r1, own check |
+| idle standard-cell power | at most 15% of full load | not measured (the workload failed on the r1 netlist, see pending) | |
+| static IR drop | at most 2% per rail | not measured (unconnected spare gates in r1, see pending) | |
+| outline | 2:1 at 54% starting utilization | 272.70 x 136.35 um die, 53.9% at the start, 56.8% routed | r1 |
+| scan | eight chains within 5% | eight chains of 1,471 flops, shift simulation passes | r1, own check |
+| clock tree | clock pin slew at TT at most 60 ps | 65.9 ps on 7 pins (miss); insertion 304 to 411 ps at SS, skew 107 ps | r1 |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | r1 |
+| mutants, coverage | signoff's bars | 29 of 30 and 19 of 20 control mutants caught; 99.76% of lines, 99.13% of branches | bench, 4880dd9 |
 
-Figures of the placement are estimates: they rest on ideal clocks and
-placement parasitics, and the SRAMs have typical views only (derated by 10%).
+The SRAMs have typical timing views only, derated by 10%, and no layout, so
+every figure that touches them is an estimate. Two mutants survive. One
+ignores the bypass register in the ingress queue-empty test
+(`cps_ingress.sv`), which no test yet tells apart since the ingress leaves
+the paced mode on the parser's drop. The other lets a failed remote memory
+access enable a beam-map read (`cps_config.sv`), whose data is never used.
+Both still need a better test.
 
 ## Status
 
 What stands, what is open, and why, is in `signoff/pending` (one row for each
-open item of the sign-off command) and in `runs/index.rst` (every run that
-decided something). The trial netlist is at six lanes because no allowed lane
-count reaches the planned 50,000 cells and six comes nearest
-(`runs/s1_lane_count.rst`).
+open item of the sign-off command or of the project's own checks) and in
+`runs/index.rst` (every run that decided something). The design is at six
+lanes because no allowed lane count reaches the planned 50,000 cells and six
+comes nearest (`runs/s1_lane_count.rst`).
 
 ## Tools
 
