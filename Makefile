@@ -17,7 +17,7 @@ hash_inputs = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
 # stage scripts read CPS_IN and write CPS_OUT, with their reports and log beside it
 run_stage = CPS_IN=$< CPS_OUT=$@ CPS_REPORTS=$(@D) $(OPENROAD) -log $(@D)/log.txt
 
-.PHONY: all synth floorplan power place cts route final views signoff test bench early check-floorplan
+.PHONY: all synth floorplan power place cts route fix final views signoff test bench early check-floorplan
 .DELETE_ON_ERROR:
 
 all: final
@@ -28,6 +28,7 @@ power: $(BUILD)/power/cps.odb
 place: $(BUILD)/place/cps.odb
 cts: $(BUILD)/cts/cps.odb
 route: $(BUILD)/route/cps.odb
+fix: $(BUILD)/fix/cps.odb
 final: $(BUILD)/final/cps.odb
 views: $(BUILD)/views/cps.lef
 
@@ -73,11 +74,24 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/cps.odb flow/route.tcl $(SETTINGS) $(
 $(BUILD)/route/cps.odb: $(BUILD)/cts/cps.odb $(BUILD)/route/inputs.sha256
 	$(run_stage) flow/route.tcl
 
-# fill, final database and gds
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/cps.odb flow/final.tcl $(SETTINGS) $(SDC) FORCE
+# hold repair on the extracted routes
+$(BUILD)/extract/inputs.sha256: $(BUILD)/route/cps.odb flow/extract.tcl $(SETTINGS) FORCE
 	@$(hash_inputs)
 
-$(BUILD)/final/cps.odb: $(BUILD)/route/cps.odb $(BUILD)/final/inputs.sha256
+$(BUILD)/extract/cps.spef: $(BUILD)/route/cps.odb $(BUILD)/extract/inputs.sha256
+	$(run_stage) flow/extract.tcl
+
+$(BUILD)/fix/inputs.sha256: $(BUILD)/route/cps.odb $(BUILD)/extract/cps.spef flow/route_fix.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/fix/cps.odb: $(BUILD)/route/cps.odb $(BUILD)/fix/inputs.sha256
+	CPS_SPEF=$(BUILD)/extract/cps.spef $(run_stage) flow/route_fix.tcl
+
+# final database, gds and parasitics
+$(BUILD)/final/inputs.sha256: $(BUILD)/fix/cps.odb flow/final.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/final/cps.odb: $(BUILD)/fix/cps.odb $(BUILD)/final/inputs.sha256
 	$(run_stage) flow/final.tcl
 
 # hand-off views

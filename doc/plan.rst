@@ -151,6 +151,35 @@ clock arrival, and setup and hold are repaired at SS and FF. Insertion delay
 and skew are measured by the project's own clock report on the final database
 (run records), because the sign-off figures count registers only.
 
+A leaf whose worst clock pin slew at SS exceeds 55 ps on the placement
+estimate is split in two across its longer side, the far half moving to a
+copy of the leaf buffer on the same parent net, so every register keeps the
+same number of buffer stages.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. Setup and hold
+are repaired again on the global routes, with 14 ps of hold margin, before
+detailed routing. The routed database is then extracted in a session of its
+own, because extraction drops the router's patches from the database it
+reads. A last repair stage reads those parasitics at SS, TT and FF and makes
+two kinds of change:
+
+* hold is repaired with a margin of 5 ps, since extraction loses several ps
+  of hold at the SRAM data inputs;
+* every clock pin whose routed slew exceeds 55 ps at TT, against the limit of
+  60 ps, is fixed, a macro pin by sizing up its own buffer and a leaf of
+  registers by the same split as after the tree.
+
+The placement estimate reads low on long clock leaves (54.4 ps at SS after
+the tree, 60.3 ps at TT once routed, on one leaf of run r2), so the routed
+check is the one that counts. Cells that were already placed are locked in
+that stage, and only the nets of new, moved and resized cells are routed
+again. The clock edits come after the hold repair, because the timer's
+parasitics cannot follow cells created directly in the database, so the
+final stage's timing and the sign-off run judge their effect on hold.
+
 Scan
 ----
 

@@ -155,6 +155,89 @@ proc net_driver {net} {
   return NULL
 }
 
+# leaf splitting
+# The beam-row registers lie in a line beside the broadcast trunk, and one leaf
+# buffer for seven of them gave 66 ps of clock pin slew at TT against a limit of
+# 60. A leaf whose worst pin slew at SS is over the limit below is cut in two
+# across its longer side, and the far half gets a copy of the leaf buffer on the
+# same parent net, so that every register keeps the same number of stages.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set leaf_slew_limit 55.0
+set split_leaves {}
+set split_index 0
+set gate_outputs [list [[$block findBTerm clk] getNet]]
+foreach gate $gates {
+  lappend gate_outputs [[$gate findITerm GCLK] getNet]
+}
+foreach root_net $gate_outputs {
+  foreach net [lindex [clock_tree $root_net] 0] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_flop [[[$iterm getInst] getMaster] getName]]} continue
+      lappend sinks $iterm
+      set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+    }
+    if {$worst <= $leaf_slew_limit || [llength $sinks] < 2} continue
+    if {[llength $sinks] != [llength [$net getITerms]] - 1} continue
+
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$x_span >= $y_span ? 0 : 1}]
+    set ordered [lsort -integer -index 1 [lmap iterm $sinks {
+      list $iterm [lindex [centre [$iterm getInst]] $axis]
+    }]]
+    set half [expr {[llength $ordered] / 2}]
+    set groups [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+
+    set parent [[$buffer findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$split_index]
+    set copy_net [odb::dbNet_create $block clknet_split_$split_index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    foreach entry [lindex $groups 1] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+
+    # each buffer goes to the middle of its own half
+    foreach group $groups inst [list $buffer $copy] {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign [centre [[lindex $entry 0] getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $group]
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+    }
+    lappend split_leaves [list [$net getName] [llength $sinks] $worst]
+    incr split_index
+  }
+}
+if {$split_index > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 proc nearest_nets {nets x y count} {
   set distances {}
   foreach net $nets {
@@ -382,6 +465,7 @@ foreach {domain net} $domains {
 puts $report ""
 puts $report "clock buffers           $clock_buffer_count"
 puts $report "hold buffers            $hold_buffer_count"
+puts $report "split leaves            [llength $split_leaves]"
 puts $report "standard cells          $cells"
 puts $report "slvt share              [format %.3f [expr {double($slvt) / $cells}]]"
 puts $report ""
@@ -389,6 +473,11 @@ puts $report "sram clock pin, tree net, distance um, domain mean ps, pin arrival
 foreach entry $sram_report {
   lassign $entry iterm net distance target
   puts $report [format "%s %s %.1f %.1f %.1f" [pin_name $iterm] [$net getName] $distance $target [arrival $iterm]]
+}
+puts $report ""
+puts $report "split leaf, registers, worst slew ps before"
+foreach entry $split_leaves {
+  puts $report [format "%s %d %.1f" {*}$entry]
 }
 close $report
 

@@ -1,9 +1,9 @@
 # inputs, the final database unless named
 NETLIST ?= build/cps/final/cps.odb
 DATABASE ?= build/cps/final/cps.odb
-SPEF_TT ?=
-SPEF_SS ?=
-SPEF_FF ?=
+SPEF_TT ?= build/cps/final/cps_TT.spef
+SPEF_SS ?= build/cps/final/cps_SS.spef
+SPEF_FF ?= build/cps/final/cps_FF.spef
 MAX_UTILIZATION ?=
 
 .PHONY: check-scan check-reset check-slvt check-idle-power check-clocks check-utilization own-checks
