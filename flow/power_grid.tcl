@@ -85,25 +85,44 @@ foreach segment [lsort -command {apply {{a b} {expr {([lindex $a 1] - [lindex $a
   lappend centres [expr {($x0 + $x1) / 2.0}]
 }
 
-# A rail that ends at the core edge is fed from one side only, so the outer
-# pairs stand within half a pitch of the edge.
+# A rail is fed only by the pairs that stand inside its row segment, and from
+# one side only at each end of the segment, at the core edge or at a macro. So
+# within every segment the outer pairs stand within half a pitch of its ends
+# and no two pairs are more than a pitch apart. Run r2 had a segment end 14.7 um
+# from its one pair, and its drop reached 2.9% there.
 set centres [lsort -real -unique $centres]
-set filled {}
-set previous [expr {$core_left - $max_pitch / 2.0}]
-foreach centre [concat $centres [expr {$core_right + $max_pitch / 2.0}]] {
-  set gap [expr {$centre - $previous}]
-  if {$gap > $max_pitch} {
-    set count [expr {int(ceil($gap / $max_pitch))}]
-    for {set step 1} {$step < $count} {incr step} {
-      lappend filled [expr {$previous + $step * $gap / $count}]
+foreach segment $segments {
+  lassign $segment x0 x1
+  set low [expr {$x0 + $pair_clearance}]
+  set high [expr {$x1 - $pair_clearance}]
+  set inside {}
+  foreach centre $centres {
+    if {$centre >= $low && $centre <= $high} {
+      lappend inside $centre
     }
   }
-  if {$centre < $core_right} {
-    lappend filled $centre
+  set previous [expr {$x0 - $max_pitch / 2.0}]
+  foreach centre [concat $inside [expr {$x1 + $max_pitch / 2.0}]] {
+    set gap [expr {$centre - $previous}]
+    if {$gap > $max_pitch} {
+      set count [expr {int(ceil($gap / $max_pitch))}]
+      for {set step 1} {$step < $count} {incr step} {
+        set added [expr {min(max($previous + $step * $gap / $count, $low), $high)}]
+        set clear 1
+        foreach centre $centres {
+          if {abs($centre - $added) < $pair_width + $strap_spacing} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          lappend centres $added
+        }
+      }
+    }
+    set previous $centre
   }
-  set previous $centre
+  set centres [lsort -real -unique $centres]
 }
-set centres [lsort -real $filled]
 
 # core grid
 # M8 straps run between two rails, so they never cover a rail and block its

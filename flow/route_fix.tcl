@@ -105,7 +105,8 @@ set worst_hold [tcl::mathfunc::min {*}[lmap corner $hold_corners {sta::worst_sla
 set clock_fixes {}
 set new_cells 0
 set dirty [dict create]
-if {$worst_hold < $hold_margin || [dict size $slow_clock_nets] > 0} {
+set violations 0
+if {$worst_hold < $hold_margin || [dict size $slow_clock_nets] > 0 || [sta::max_slew_violation_count] > 0} {
   set old_insts [dict create]
   foreach inst [$block getInsts] {
     dict set old_insts [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
@@ -122,6 +123,11 @@ if {$worst_hold < $hold_margin || [dict size $slow_clock_nets] > 0} {
     }
   }
   global_route -start_incremental
+
+  # slew and capacitance on the extracted wires
+  # A repeater of the global-route repair drove 49 pins at 320.2 ps at FF once
+  # extracted, against the Liberty limit of 320 ps (run r2).
+  repair_design -slew_margin 10 -cap_margin 10
 
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -235,8 +241,6 @@ if {$worst_hold < $hold_margin || [dict size $slow_clock_nets] > 0} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-} else {
-  set violations 0
 }
 
 # the slack after repair reads the new nets' wires as estimates
