@@ -22,6 +22,8 @@ p2    62bc489     placement        +63.2    0.0          n/a      0          n/a
 r1    0abb0c8     sign-off         +15.4    0.0          -1.9     0          0     9,594 placed, 66,422
       with                                                                         cells
       6c40a74
+r2    5a443a2     sign-off         +2.7     0.0          +1.8     0          0     9,680 placed, 67,656
+                                                                                   cells
 ===== =========== ================ ======== ============ ======== ========== ===== ==================
 
 .. toctree::
@@ -30,3 +32,4 @@ r1    0abb0c8     sign-off         +15.4    0.0          -1.9     0          0  
    p0_eight_lane_trial
    p1_six_lane_placement
    r1_first_routed
+   r2_routed_repair
