@@ -9,12 +9,13 @@ each RU its own messages, one per layer in PRB order, merged onto one egress
 stream tagged by RU. It is one flat block in ASAP7 at 1.0625 GHz, with six RU
 lanes and 15 SRAMs.
 
-![routed layout of run r1, signal layers M3 to M7](runs/pictures/layout_r1.png)
+![routed layout of run r2, signal layers M3 to M7](runs/pictures/layout_r2.png)
 
-The design is **not signed off**. It has been taken from RTL to GDS once
-(run r1) and the whole sign-off command has run on it. That run's misses, and
-the fixes made since, are listed in `signoff/pending` and in
-`runs/r1_first_routed.rst`.
+The design is **not signed off**. It has been taken from RTL to GDS twice
+(runs r1 and r2) and the whole sign-off command has run on each. Run r2
+passed every check but static drop on VDD (2.88%) and the slew of one pin at
+FF (320.2 ps against 320 ps). Both are fixed in the flow since commit
+ad49f39 and wait for a sign-off run, as `signoff/pending` says.
 
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
@@ -26,20 +27,21 @@ from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +15.4 ps, extracted parasitics | r1, 0abb0c8 |
-| hold at FF | uncertainty 8 ps | -1.9 ps on 2 endpoints (miss) | r1, 0abb0c8 |
+| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +2.7 ps, extracted parasitics | r2, 5a443a2 |
+| hold at FF | uncertainty 8 ps | +1.8 ps | r2, 5a443a2 |
 | sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | bench, 4880dd9 |
 | section accepted to table write | 10 edges | 9 edges by design, checked by the ``admission`` run | bench, 4880dd9 |
 | tick to first egress beat | 9 edges | 7 edges by design, checked by the ``admission`` run | bench, 4880dd9 |
-| cells | about 50,000 | 58,388 synthesized, 66,422 placed with tree, repair and hold buffers | r1, 0abb0c8 |
-| SLVT share | at most 32% of cells | 0.15% | r1, own check |
-| idle standard-cell power | at most 15% of full load | not measured (the workload failed on the r1 netlist, see pending) | |
-| static IR drop | at most 2% per rail | not measured (unconnected spare gates in r1, see pending) | |
-| outline | 2:1 at 54% starting utilization | 272.70 x 136.35 um die, 53.9% at the start, 56.8% routed | r1 |
-| scan | eight chains within 5% | eight chains of 1,471 flops, shift simulation passes | r1, own check |
-| clock tree | clock pin slew at TT at most 60 ps | 65.9 ps on 7 pins (miss); insertion 304 to 411 ps at SS, skew 107 ps | r1 |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | r1 |
-| mutants, coverage | signoff's bars | 29 of 30 and 19 of 20 control mutants caught; 99.76% of lines, 99.13% of branches | bench, 4880dd9 |
+| cells | about 50,000 | 58,388 synthesized, 67,656 placed with tree, repair and hold buffers | r2, 5a443a2 |
+| SLVT share | at most 32% of cells | 0.20% | r2, own check |
+| idle standard-cell power | at most 15% of full load | 7.88% (2.29 mW idle, 28.99 mW workload, TT with extracted parasitics) | r2, own check |
+| static IR drop | at most 2% per rail | VDD 2.88% (miss, fixed in ad49f39, see pending), VSS 1.64% | r2, 5a443a2 |
+| outline | 2:1 at 54% starting utilization | 272.70 x 136.35 um die, 53.9% at the start, 57.0% routed | r2 |
+| scan | eight chains within 5% | eight chains of 1,471 flops, shift simulation passes | r2, own check |
+| clock tree | clock pin slew at TT at most 60 ps | 34.3 ps; register insertion 329 to 395 ps at SS, skew 66 ps | r2 |
+| electrical | Liberty slew, capacitance and fanout limits | one pin at 320.2 ps against 320 ps at FF (miss, fixed in ad49f39) | r2, 5a443a2 |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | r2 |
+| mutants, coverage | signoff's bars | 29 of 30 and 19 of 20 control mutants caught; 99.76% of lines, 99.13% of branches | r2 |
 
 The SRAMs have typical timing views only, derated by 10%, and no layout, so
 every figure that touches them is an estimate. Two mutants survive. One
@@ -80,7 +82,7 @@ with a line `N passed, N failed` and fails on any failure. `.ci/run` calls it.
 |---|---|
 | `make synth` | `build/cps/synth/cps.v` |
 | `make floorplan`, `power`, `place` | `build/cps/<stage>/cps.odb` |
-| `make cts`, `route`, `final` | clock tree, routing, final database and GDS |
+| `make cts`, `route`, `fix`, `final` | clock tree, routing, hold, slew and clock repair on the extracted routes, final database and GDS |
 | `make views` | LEF, Liberty, netlist, SPEF and SDC for hand-off |
 | `make signoff` | the full sign-off run and the project's own checks |
 
