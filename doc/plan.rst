@@ -263,11 +263,18 @@ pass under the strap, and its single V5 cut brings it to about R = 30 ohm, so
 
     j r P^2 / 8 + j P R <= 9.33 mV  gives  P <= 25.4 um.
 
+A rail is fed only by the pairs that stand inside its own row segment. At
+the end of a segment, at the core edge or beside an SRAM, it is fed from one
+side only, and a length of P / 2 fed from one side drops the same j r P^2 / 8.
+
 The power-grid stage computes this bound from the rows of the database and
-places 1.6 um M9 strap pairs over the middle of every SRAM, inside every row
-segment that no pair crosses, and between any two pairs further apart than
-the bound. The six-lane floorplan gets 13 pairs (run p2). The drop itself is
-measured by the sign-off command on the routed database.
+places 1.6 um M9 strap pairs over the middle of every SRAM and inside every
+row segment that no pair crosses. Within each segment it then adds pairs
+until the outer ones stand within P / 2 of the segment's ends and no two are
+more than P apart. The six-lane floorplan gets 14 pairs. Run r2, whose rule
+had treated only the core edge as a one-sided feed, had 13, and its drop
+reached 2.88% at the end of a segment 14.7 um from its one pair. The drop
+itself is measured by the sign-off command on the routed database.
 
 Verification
 ------------
