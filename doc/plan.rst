@@ -300,6 +300,27 @@ Run              Purpose
 ``drops``        every drop counter
 ================ =============================================================
 
+Two mutants of the sign-off draw survive. Neither changes any port, so no
+test can catch them.
+
+The first holds ``~bypass_valid_q`` at 1 in the queue-empty term of
+``cps_ingress``. That term is read only in the hold mode, which begins when a
+C-plane header beat is accepted, and no beat is accepted in that mode. With
+the input register and the FIFO empty, a full bypass register therefore holds
+that header, and every earlier message has been popped through its last beat.
+The parser is then waiting for a header, or for the admission or
+configuration access of a message that has ended. It drives neither
+``parser_sections`` nor ``parser_dropping``, so the mode moves in the same
+cycle with or without the term.
+
+The second lets a failed remote memory access to a beam map word (address bit
+8 set) enable the beam map. A failure is never a write, so the access only
+reads a row into the read register of the first beam map RAM. A beam map
+read request samples that register at the edge after its own read, and the
+broadcast register samples it at the edge after the section's own read. The
+parser is never in its section state while a request is taken, and a failure
+is answered with a header alone, so no port sees the extra read.
+
 Timing of the level
 -------------------
 
