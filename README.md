@@ -44,12 +44,13 @@ from a report, a review or a failing test.
 | mutants, coverage | signoff's bars | 29 of 30 and 19 of 20 control mutants caught; 99.76% of lines, 99.13% of branches | r2 |
 
 The SRAMs have typical timing views only, derated by 10%, and no layout, so
-every figure that touches them is an estimate. Two mutants survive. One
-ignores the bypass register in the ingress queue-empty test
-(`cps_ingress.sv`), which no test yet tells apart since the ingress leaves
-the paced mode on the parser's drop. The other lets a failed remote memory
-access enable a beam-map read (`cps_config.sv`), whose data is never used.
-Both still need a better test.
+every figure that touches them is an estimate. Two mutants of the sign-off
+draw survive, one in the ingress queue-empty term (`cps_ingress.sv`) and one
+in the beam-map enable of a failed remote memory access (`cps_config.sv`).
+Neither changes any port, as the specification argues by hand (Verification).
+No formal proof was run. The ingress one gave port traces equal to the
+design's through every bench run and 78 more random seeds, and no test was
+added for either, since a test that passes on both cannot catch them.
 
 ## Status
 
