@@ -24,6 +24,9 @@ r1    0abb0c8     sign-off         +15.4    0.0          -1.9     0          0  
       6c40a74
 r2    5a443a2     sign-off         +2.7     0.0          +1.8     0          0     9,680 placed, 67,656
                                                                                    cells
+r3    ad49f39     sign-off         +3.2     0.0          +1.5     0          0     9,680 placed, 67,656
+      clean                                                                        cells
+      checkout
 ===== =========== ================ ======== ============ ======== ========== ===== ==================
 
 .. toctree::
@@ -33,3 +36,4 @@ r2    5a443a2     sign-off         +2.7     0.0          +1.8     0          0  
    p1_six_lane_placement
    r1_first_routed
    r2_routed_repair
+   r3_clean_checkout

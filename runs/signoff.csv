@@ -6,12 +6,12 @@ cps,core_area_um2,35434.2
 cps,die_area_um2,37182.6
 cps,excepted_endpoints,4
 cps,exceptions,6
-cps,hold_slack_ns,0.001787
+cps,hold_slack_ns,0.001534
 cps,max_delays_ns,10.9412
 cps,overlap_throughput_ratio,1.01713
 cps,period_ns,0.941176
-cps,power_mw,110.549
-cps,setup_slack_ns,0.002716
+cps,power_mw,110.554
+cps,setup_slack_ns,0.003241
 cps,synth_cells,58388
 cps,timed_endpoints,49678
-cps,wire_length_um,490169
+cps,wire_length_um,490205

@@ -9,13 +9,15 @@ each RU its own messages, one per layer in PRB order, merged onto one egress
 stream tagged by RU. It is one flat block in ASAP7 at 1.0625 GHz, with six RU
 lanes and 15 SRAMs.
 
-![routed layout of run r2, signal layers M3 to M7](runs/pictures/layout_r2.png)
+![routed layout of run r3, signal layers M3 to M7](runs/pictures/layout_r3.png)
 
-The design is **not signed off**. It has been taken from RTL to GDS twice
-(runs r1 and r2) and the whole sign-off command has run on each. Run r2
-passed every check but static drop on VDD (2.88%) and the slew of one pin at
-FF (320.2 ps against 320 ps). Both are fixed in the flow since commit
-ad49f39 and wait for a sign-off run, as `signoff/pending` says.
+The design is **signed off**: run r3, a clean-checkout `make signoff` of
+commit ad49f39, gave `SIGNOFF PASS cps: 28 passed` with the pending list
+empty (commit 776fc14, same database), and all six of the project's own
+checks passed on it (`runs/r3_clean_checkout.rst`). Setup, hold and the
+slew limit at FF each pass by under 4 ps, so a change to the routed
+database needs the routed repair stage and a full sign-off run again. The
+numPrbc = 0 change is still to come as an ECO.
 
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
@@ -27,21 +29,21 @@ from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +2.7 ps, extracted parasitics | r2, 5a443a2 |
-| hold at FF | uncertainty 8 ps | +1.8 ps | r2, 5a443a2 |
-| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | bench, 4880dd9 |
-| section accepted to table write | 10 edges | 9 edges by design, checked by the ``admission`` run | bench, 4880dd9 |
-| tick to first egress beat | 9 edges | 7 edges by design, checked by the ``admission`` run | bench, 4880dd9 |
-| cells | about 50,000 | 58,388 synthesized, 67,656 placed with tree, repair and hold buffers | r2, 5a443a2 |
-| SLVT share | at most 32% of cells | 0.20% | r2, own check |
-| idle standard-cell power | at most 15% of full load | 7.88% (2.29 mW idle, 28.99 mW workload, TT with extracted parasitics) | r2, own check |
-| static IR drop | at most 2% per rail | VDD 2.88% (miss, fixed in ad49f39, see pending), VSS 1.64% | r2, 5a443a2 |
-| outline | 2:1 at 54% starting utilization | 272.70 x 136.35 um die, 53.9% at the start, 57.0% routed | r2 |
-| scan | eight chains within 5% | eight chains of 1,471 flops, shift simulation passes | r2, own check |
-| clock tree | clock pin slew at TT at most 60 ps | 34.3 ps; register insertion 329 to 395 ps at SS, skew 66 ps | r2 |
-| electrical | Liberty slew, capacitance and fanout limits | one pin at 320.2 ps against 320 ps at FF (miss, fixed in ad49f39) | r2, 5a443a2 |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | r2 |
-| mutants, coverage | signoff's bars | 29 of 30 and 19 of 20 control mutants caught; 99.76% of lines, 99.13% of branches | r2 |
+| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +3.2 ps, extracted parasitics | r3, ad49f39 |
+| hold at FF | uncertainty 8 ps | +1.5 ps | r3, ad49f39 |
+| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | r3, bench |
+| section accepted to table write | 10 edges | 9 edges by design, checked by the ``admission`` run | r3, bench |
+| tick to first egress beat | 9 edges | 7 edges by design, checked by the ``admission`` run | r3, bench |
+| cells | about 50,000 | 58,388 synthesized, 67,656 placed with tree, repair and hold buffers | r3, ad49f39 |
+| SLVT share | at most 32% of cells | 0.20% | r3, own check |
+| idle standard-cell power | at most 15% of full load | 7.88% (2.29 mW idle, 29.00 mW workload, TT with extracted parasitics) | r3, own check |
+| static IR drop | at most 2% per rail | VDD 1.65%, VSS 1.66% | r3, ad49f39 |
+| outline | 2:1 at 54% starting utilization | 272.70 x 136.35 um die, 53.9% at the start, 57.0% routed | r3 |
+| scan | eight chains within 5% | eight chains of 1,471 flops, shift simulation passes | r3, own check |
+| clock tree | clock pin slew at TT at most 60 ps | 32.8 ps; register insertion 328 to 397 ps at SS, skew 69 ps | r3, own check |
+| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 319.2 ps against 320 ps at FF | r3, ad49f39 |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | r3 |
+| mutants, coverage | signoff's bars | 29 of 30 and 19 of 20 control mutants caught; 99.76% of lines, 99.13% of branches | r3 |
 
 The SRAMs have typical timing views only, derated by 10%, and no layout, so
 every figure that touches them is an estimate. Two mutants of the sign-off
