@@ -37,7 +37,7 @@ First review
      - Parities are free, open or closed. A closed parity is never written,
        and a message for it waits at ingress. A builder queues one tick.
      - ``busy_tick``: ``eg_tready`` low across a tick, and ticks closer than
-       a symbol's drain time
+       a symbol's drain time, on RTL and on the final netlist of run r3
    * - R3
      - Gated flops missed the synchronous reset and sent stale sections after
        it. A beat was accepted at the edge at which the logic behind
@@ -46,7 +46,8 @@ First review
      - Enables are forced on during reset and for one cycle after. ``rst_n``
        is synchronized on both edges, and ``in_tready`` and ``eg_tvalid``
        close one edge before the logic is reset.
-     - ``reset`` on RTL and netlists, and the four-state reset simulation
+     - ``reset`` on RTL and netlists, and the four-state reset simulation,
+       both passing on the final netlist of run r3
    * - R4
      - A window change while sections were stored broke PRB order, or
        replaced an entry with an unrelated section.
@@ -75,7 +76,9 @@ First review
      - Rails are joined by via stacks under vertical M9 straps, with M8
        straps joining M9 only.
      - ``check_power_grid`` in the power-grid stage, and the grid and drop
-       checks of sign-off
+       checks of sign-off. Run r2 dropped 2.88% at a row segment end beside
+       an SRAM, which led to the segment rule of the plan. Run r3 passes
+       with 1.65% on VDD and 1.66% on VSS.
    * - R8
      - Four slice columns of 48.4 um with halos did not fit the 200 um given
        to them.
