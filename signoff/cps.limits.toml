@@ -71,3 +71,9 @@ load_ff = 4.0
 figure = "overlap_throughput_ratio"
 value = "bench_overlap_section_cycles / (bench_lanes / 2)"
 max = 1.02
+
+# outline fixed at RTL freeze: 272.70 x 136.35 um, twice as wide as tall, from
+# 8,691.7 um2 of cells and 10,393.2 um2 of macros at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37183.0
