@@ -88,7 +88,7 @@ $(BUILD)/fix/cps.odb: $(BUILD)/route/cps.odb $(BUILD)/fix/inputs.sha256
 	CPS_SPEF=$(BUILD)/extract/cps.spef $(run_stage) flow/route_fix.tcl
 
 # final database, gds and parasitics
-$(BUILD)/final/inputs.sha256: $(BUILD)/fix/cps.odb flow/final.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/fix/cps.odb flow/final.tcl flow/final_timing.tcl $(SETTINGS) $(SDC) FORCE
 	@$(hash_inputs)
 
 $(BUILD)/final/cps.odb: $(BUILD)/fix/cps.odb $(BUILD)/final/inputs.sha256

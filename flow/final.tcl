@@ -6,14 +6,9 @@ file mkdir $reports
 set final_dir [file dirname $::env(CPS_OUT)]
 set stem [file rootname $::env(CPS_OUT)]
 
-set corners [lsort -unique [concat $setup_corner $hold_corners]]
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $corner_liberty($corner) {
-    read_liberty -corner $corner $lib
-  }
+foreach lib $corner_liberty($setup_corner) {
+  read_liberty $lib
 }
-
 read_db $::env(CPS_IN)
 
 set ::clock_tree_built 1
@@ -57,23 +52,24 @@ foreach corner {SS TT FF} {
     error "extraction gave no parasitics for ${stem}_$corner.spef"
   }
 }
-foreach corner $corners {
-  read_spef -corner $corner ${stem}_$corner.spef
-}
 
+# timing
+# Each corner is timed in a session of its own, as the sign-off command does.
+# With several corners loaded, the port budgets take one reference register
+# for all of them, and port paths read up to 2 ps off (run r4 record).
+set rows [list "corner  setup wns ps  setup tns ps  hold wns ps  hold tns ps"]
+foreach corner {SS TT FF} {
+  set log $reports/timing_$corner.log
+  if {[catch {exec env CPS_CORNER=$corner CPS_IN=$::env(CPS_OUT) openroad -no_splash -exit -threads $threads $flow_dir/final_timing.tcl >& $log}]} {
+    error "timing at $corner failed, see $log"
+  }
+  set row [open $reports/timing_$corner.txt]
+  lappend rows [string trimright [read $row]]
+  close $row
+}
 set report [open $reports/final.txt w]
-puts $report "corner  setup wns ps  setup tns ps  hold wns ps  hold tns ps"
-foreach corner $corners {
-  puts $report [format "%-6s  %12.1f  %12.1f  %11.1f  %11.1f" $corner \
-    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
-}
+puts $report [join $rows \n]
 close $report
-report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format end > $reports/setup_paths.txt
-report_checks -path_delay max -scenes $setup_corner -format full_clock_expanded >> $reports/setup_paths.txt
-foreach corner $hold_corners {
-  report_checks -path_delay min -scenes $corner -group_path_count 20 -format end > $reports/hold_paths_$corner.txt
-}
 report_design_area
 
 # gds

@@ -16,17 +16,19 @@ foreach corner $corners {
 read_db $::env(CPS_IN)
 set block [ord::get_db_block]
 
+# parasitics extracted from the routed database in a session of their own
+# They are read ahead of the constraints, because the port budgets take their
+# reference register from the clock arrivals as timed when the sdc is read.
+foreach corner $corners {
+  read_spef -corner $corner $::env(CPS_SPEF)
+}
+
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top 0.25
-
-# parasitics extracted from the routed database in a session of their own
-foreach corner $corners {
-  read_spef -corner $corner $::env(CPS_SPEF)
-}
 
 proc slack_table {} {
   global corners
@@ -77,6 +79,55 @@ proc net_driver {net} {
   return NULL
 }
 
+# sinks split in two across the longer side of their box
+proc split_sinks {sinks} {
+  set ordered {}
+  foreach iterm $sinks {
+    lassign [centre [$iterm getInst]] x y
+    lappend ordered [list $iterm $x $y]
+  }
+  set xs [lmap entry $ordered {lindex $entry 1}]
+  set ys [lmap entry $ordered {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ordered [lsort -integer -index $axis $ordered]
+  set half [expr {[llength $ordered] / 2}]
+  return [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+}
+
+proc group_centre {group} {
+  set count [llength $group]
+  set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double($count))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double($count))}]
+  return [list $x $y]
+}
+
+# signal pins near the slew limit
+# Liberty allows 320 ps. Nets are split from 80% of the limit, so that every pin
+# ends at least 10% inside it once the split nets are routed again.
+set slew_split_fraction 0.8
+set slew_buffer BUFx4_ASAP7_75t_L
+set slew_index 0
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 5000 -verbose
+set slew_report [sta::redirect_string_end]
+if {![regexp {max slew} $slew_report]} {
+  error "no slew report"
+}
+set slow_signal_nets [dict create]
+foreach {- pin_name limit slew} [regexp -all -inline {Pin (\S+) [v^](?: \(corner \S+\))?\s+max slew\s+([0-9.]+)\s+slew\s+([0-9.]+)} $slew_report] {
+  if {$slew < $slew_split_fraction * $limit} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "slew report names $pin_name, which is not found"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $slow_signal_nets $name] || [dict get $slow_signal_nets $name] < $slew} {
+    dict set slow_signal_nets $name $slew
+  }
+}
+
 set slow_clock_nets [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -106,7 +157,11 @@ set clock_fixes {}
 set new_cells 0
 set dirty [dict create]
 set violations 0
-if {$worst_hold < $hold_margin || [dict size $slow_clock_nets] > 0 || [sta::max_slew_violation_count] > 0} {
+set setup_margin 5
+set worst_setup [sta::worst_slack -scene $setup_corner -max]
+
+set split_nets {}
+if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $slow_clock_nets] > 0 || [dict size $slow_signal_nets] > 0} {
   set old_insts [dict create]
   foreach inst [$block getInsts] {
     dict set old_insts [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
@@ -124,10 +179,79 @@ if {$worst_hold < $hold_margin || [dict size $slow_clock_nets] > 0 || [sta::max_
   }
   global_route -start_incremental
 
-  # slew and capacitance on the extracted wires
-  # A repeater of the global-route repair drove 49 pins at 320.2 ps at FF once
-  # extracted, against the Liberty limit of 320 ps (run r2).
-  repair_design -slew_margin 10 -cap_margin 10
+  # slow signal nets
+  # repair_design finds these on the extracted wires but buffers with the
+  # placement estimate, which sees nothing to mend (run r3: 3 nets found, none
+  # changed). The far half of the loads, split across the longer side of
+  # their box, moves to a buffer at its own centroid. A buffer driver gets a
+  # copy on its own input net, so the stage count stays the same.
+  foreach net_name [dict keys $slow_signal_nets] {
+    set net [$block findNet $net_name]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      lappend split_nets [list $net_name [dict get $slow_signal_nets $net_name] "no driver, left"]
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} {
+      lappend split_nets [list $net_name [dict get $slow_signal_nets $net_name] "one load, left"]
+      continue
+    }
+    set groups [split_sinks $sinks]
+    lassign [centre [$driver getInst]] driver_x driver_y
+    set far_index 0
+    set far_distance -1
+    foreach group $groups index {0 1} {
+      lassign [group_centre $group] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far_index $index
+      }
+    }
+    set far_group [lindex $groups $far_index]
+
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    set buffer_name slewbuf_fix_$slew_index
+    set buffer_net slewnet_fix_$slew_index
+    if {[regexp {^BUF} $driver_master]} {
+      set buffer_master $driver_master
+      set input_net [[$driver_inst findITerm A] getNet]
+      set how "copy of $driver_master on [$input_net getName]"
+    } else {
+      set buffer_master $slew_buffer
+      set input_net $net
+      set how "$slew_buffer after [$driver_inst getName]"
+    }
+    make_instance $buffer_name [lindex [get_lib_cells */$buffer_master] 0]
+    make_net $buffer_net
+    connect_pin [$input_net getName] $buffer_name/A
+    connect_pin $buffer_net $buffer_name/Y
+    foreach entry $far_group {
+      set pin_name "[[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]"
+      disconnect_pin $net_name $pin_name
+      connect_pin $buffer_net $pin_name
+    }
+    lassign [group_centre $far_group] x y
+    set buffer [$block findInst $buffer_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend split_nets [list $net_name [dict get $slow_signal_nets $net_name] \
+      "[llength $far_group] of [llength $sinks] loads to $buffer_name, $how"]
+    incr slew_index
+  }
+
+  # setup on the extracted wires
+  # Port paths read up to 2 ps pessimistic here against one corner a session,
+  # because the reference register of the port budgets is chosen for all
+  # corners at once (run r4 record), so the margin covers that offset.
+  repair_timing -setup -setup_margin $setup_margin -verbose
 
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -158,17 +282,7 @@ if {$worst_hold < $hold_margin || [dict size $slow_clock_nets] > 0 || [sta::max_
       continue
     }
 
-    set ordered {}
-    foreach iterm $sinks {
-      lassign [centre [$iterm getInst]] x y
-      lappend ordered [list $iterm $x $y]
-    }
-    set xs [lmap entry $ordered {lindex $entry 1}]
-    set ys [lmap entry $ordered {lindex $entry 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set ordered [lsort -integer -index $axis $ordered]
-    set half [expr {[llength $ordered] / 2}]
-    set groups [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+    set groups [split_sinks $sinks]
 
     set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_fix_$split_index]
     set copy_net [odb::dbNet_create $block clknet_fix_$split_index]
@@ -183,9 +297,7 @@ if {$worst_hold < $hold_margin || [dict size $slow_clock_nets] > 0 || [sta::max_
 
     # each buffer goes to the middle of its own half
     foreach group $groups inst [list $buffer $copy] {
-      set count [llength $group]
-      set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double($count))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double($count))}]
+      lassign [group_centre $group] x y
       $inst setPlacementStatus PLACED
       $inst setLocation $x $y
     }
@@ -256,6 +368,12 @@ foreach entry $clock_fixes {
   puts $report [format "%s %.1f %s" {*}$entry]
 }
 puts $report ""
+puts $report "signal nets over [expr {round(100 * $slew_split_fraction)}]% of the slew limit, by net"
+foreach entry $split_nets {
+  puts $report [format "%s %.1f %s" {*}$entry]
+}
+puts $report ""
+puts $report "setup margin ps         $setup_margin"
 puts $report "hold margin ps          $hold_margin"
 puts $report "new cells               $new_cells"
 puts $report "nets routed again       [dict size $dirty]"
