@@ -1,9 +1,10 @@
 set block [ord::get_db_block]
 
-# Every chain shares the one clk root. In shift the clock gates pass every
-# edge (their SE is scan_en) and the tree builder balances gated and free
-# branches, so a hop between gated domains is an ordinary hold check that
-# hold repair covers. No lockup latches are inserted.
+# Every chain shares the one clk root, and in shift the clock gates pass every
+# edge (their SE is scan_en). A hop between two clock branches gets little or
+# no common-path credit, so it costs hold buffers (about 1.5 a hop against 0.1
+# inside a branch, run r4 record). Each chain therefore takes the flops of its
+# strip branch by branch. No lockup latches are inserted.
 
 # slices of a list sorted on one coordinate, equal in count to within one
 proc split_even {items parts} {
@@ -30,41 +31,54 @@ if {[llength $flops] < $scan_chains} {
 
 # chain order
 # Chain i takes the i-th strip of the die from the west, with as many flops
-# as every other strip. Inside it the chain snakes down and up an even
-# number of columns of about 250 flops, so it starts and ends at the north
-# edge beside its ports.
+# as every other strip. Inside it the flops of each clock branch form one run,
+# which snakes down and up an even number of columns of about 250 flops.
 set chains {}
 foreach strip [split_even [lsort -integer -index 1 $flops] $scan_chains] {
-  set columns [expr {2 * max(1, ([llength $strip] + 250) / 500)}]
+  set branches [dict create]
+  foreach flop $strip {
+    dict lappend branches [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+  }
   set order {}
-  set column 0
-  foreach part [split_even [lsort -integer -index 1 $strip] $columns] {
-    if {$column % 2 == 0} {
-      set part [lsort -integer -decreasing -index 2 $part]
-    } else {
-      set part [lsort -integer -index 2 $part]
+  foreach branch [lsort [dict keys $branches]] {
+    set members [dict get $branches $branch]
+    set columns [expr {2 * max(1, ([llength $members] + 250) / 500)}]
+    set column 0
+    foreach part [split_even [lsort -integer -index 1 $members] $columns] {
+      if {$column % 2 == 0} {
+        set part [lsort -integer -decreasing -index 2 $part]
+      } else {
+        set part [lsort -integer -index 2 $part]
+      }
+      foreach flop $part {
+        lappend order [lindex $flop 0]
+      }
+      incr column
     }
-    foreach flop $part {
-      lappend order [lindex $flop 0]
-    }
-    incr column
   }
   lappend chains $order
 }
 
 # stitch
 set report [open $reports/scan_chains.txt w]
-puts $report "chain flops domains first last"
+puts $report "chain flops branches crossings first last"
 set chain 0
 foreach order $chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set domains [dict create]
+  set crossings 0
+  set previous ""
   foreach flop $order {
     set input [$flop findITerm SI]
     $input disconnect
     $input connect $net
     set net [[$flop findITerm QN] getNet]
-    dict set domains [[[$flop findITerm CLK] getNet] getName] 1
+    set branch [[[$flop findITerm CLK] getNet] getName]
+    dict set domains $branch 1
+    if {$previous ne "" && $branch ne $previous} {
+      incr crossings
+    }
+    set previous $branch
   }
 
   # The port leaves the tie-off that held it low in the netlist. After
@@ -91,7 +105,7 @@ foreach order $chains {
     }
   }
 
-  puts $report "$chain [llength $order] [dict size $domains] [[lindex $order 0] getName] [[lindex $order end] getName]"
+  puts $report "$chain [llength $order] [dict size $domains] $crossings [[lindex $order 0] getName] [[lindex $order end] getName]"
   incr chain
 }
 close $report
