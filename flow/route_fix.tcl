@@ -79,6 +79,20 @@ proc net_driver {net} {
   return NULL
 }
 
+# signal input pins of logic cells without a net
+proc open_input_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # sinks split in two across the longer side of their box
 proc split_sinks {sinks} {
   set ordered {}
@@ -162,6 +176,7 @@ set worst_setup [sta::worst_slack -scene $setup_corner -max]
 
 set split_nets {}
 if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $slow_clock_nets] > 0 || [dict size $slow_signal_nets] > 0} {
+  set open_inputs [open_input_count]
   set old_insts [dict create]
   foreach inst [$block getInsts] {
     dict set old_insts [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
@@ -229,14 +244,19 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
       set input_net $net
       set how "$slew_buffer after [$driver_inst getName]"
     }
+    # make_net gives no database net in this build, so the net is made in the database
     make_instance $buffer_name [lindex [get_lib_cells */$buffer_master] 0]
-    make_net $buffer_net
+    odb::dbNet_create $block $buffer_net
     connect_pin [$input_net getName] $buffer_name/A
     connect_pin $buffer_net $buffer_name/Y
     foreach entry $far_group {
       set pin_name "[[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]"
       disconnect_pin $net_name $pin_name
       connect_pin $buffer_net $pin_name
+    }
+    set moved_net [$block findNet $buffer_net]
+    if {$moved_net eq "NULL" || [llength [$moved_net getITerms]] != [llength $far_group] + 1} {
+      error "split of $net_name left $buffer_net without its [llength $far_group] loads and driver"
     }
     lassign [group_centre $far_group] x y
     set buffer [$block findInst $buffer_name]
@@ -353,6 +373,11 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+
+  if {[open_input_count] != $open_inputs} {
+    write_db $reports/route_fix_failed.odb
+    error "the repair left [expr {[open_input_count] - $open_inputs}] more input pins without a net"
+  }
 }
 
 # the slack after repair reads the new nets' wires as estimates
