@@ -27,6 +27,9 @@ r2    5a443a2     sign-off         +2.7     0.0          +1.8     0          0  
 r3    ad49f39     sign-off         +3.2     0.0          +1.5     0          0     9,680 placed, 67,656
       clean                                                                        cells
       checkout
+r4a   dd507d7     sign-off,        +7.9     0.0          +1.7     0          0     void: 480 loads of
+      on r3's     failed                                                           split nets left
+      routes                                                                       undriven
 ===== =========== ================ ======== ============ ======== ========== ===== ==================
 
 .. toctree::
@@ -37,3 +40,4 @@ r3    ad49f39     sign-off         +3.2     0.0          +1.5     0          0  
    r1_first_routed
    r2_routed_repair
    r3_clean_checkout
+   r4a_split_nets
