@@ -64,6 +64,11 @@ final stage, now one corner a session, gave SS setup +7.9 ps, FF hold
    FAIL  gatesim      12 of 24 items passed
    ERROR power        the workload test=workload fails on the final netlist
 
+On that same database, the flow's final stage and the sign-off command gave
+equal slack: SS setup +7.9 against +7.927 ps, FF hold +1.7 against
++1.652 ps and TT hold +5.3 against +5.258 ps, so the one-corner sessions of
+the final stage correlate within 0.1 ps.
+
 The 480 undriven pins are exactly the loads that the splits moved.
 ``make_net`` printed ``STA-0143 net not found`` and made no database net
 in this OpenROAD build, so ``connect_pin`` had nothing to join. The slew
