@@ -138,3 +138,4 @@ test:
 FORCE:
 
 include mk/own_checks.mk
+include mk/eco_flow.mk

@@ -1,0 +1,337 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+
+set reports $::env(CPS_REPORTS)
+file mkdir $reports
+
+read_db $::env(CPS_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# frozen cells by plain name, their places and the pins of every net
+set frozen_insts [dict create]
+set old_places [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen_insts [plain [$inst getName]] $inst
+  dict set old_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [llength [$net getITerms]]
+}
+
+# fillers are taken out, so that new cells find free sites
+remove_fillers
+
+# cones of the resynthesized netlist
+set ends {}
+set sources [dict create]
+set cells [dict create]
+set channel [open $::env(CPS_CONES)]
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} continue
+  switch [lindex $line 0] {
+    end {
+      lappend ends [lrange $line 1 end]
+    }
+    source {
+      dict set sources [lindex $line 1] [lrange $line 2 end]
+    }
+    cell {
+      dict set cells [lindex $line 1] [lrange $line 2 end]
+    }
+    default {
+      error "unknown line in the cone file: $line"
+    }
+  }
+}
+close $channel
+if {![llength $ends] || ![dict size $cells]} {
+  error "the cone file holds no register or no cell"
+}
+
+# cone inputs
+# A register output or a port of the frozen design drives each cone input.
+set net_map [dict create]
+dict for {name source} $sources {
+  lassign $source kind object pin
+  if {$kind eq "register"} {
+    if {![dict exists $frozen_insts $object]} {
+      error "cone input $object is not in the frozen design"
+    }
+    set iterm [[dict get $frozen_insts $object] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "cone input $object has no pin $pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block eco_in_[dict size $net_map]]
+      $iterm connect $net
+    }
+  } else {
+    set port [$block findBTerm $object]
+    if {$port eq "NULL"} {
+      error "cone input port $object is not in the frozen design"
+    }
+    set net [$port getNet]
+  }
+  dict set net_map $name $net
+}
+
+# spare gates of each lane, by function
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_lane(\d+)_gate} [$inst getName] -> lane]} continue
+  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} function
+  dict lappend spares $lane,$function $inst
+}
+
+# cone cells
+# A spare of the lane with the same function is used in place, with its vt
+# swapped where it differs. Any other cell is new and is placed later.
+set used_spares {}
+set new_insts {}
+set index 0
+dict for {name cell} $cells {
+  lassign $cell master_name lane pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name for cone cell $name"
+  }
+  regsub {_ASAP7_75t_\w+$} $master_name {} function
+  if {[dict exists $spares $lane,$function] && [llength [dict get $spares $lane,$function]]} {
+    set inst [lindex [dict get $spares $lane,$function] 0]
+    dict set spares $lane,$function [lrange [dict get $spares $lane,$function] 1 end]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        $iterm disconnect
+      }
+    }
+    if {[[$inst getMaster] getName] ne $master_name} {
+      $inst swapMaster $master
+    }
+    lappend used_spares [$inst getName]
+  } else {
+    set inst [odb::dbInst_create $block $master eco_cell_$index]
+    incr index
+    lappend new_insts [$inst getName]
+  }
+  foreach {pin net_name} $pins {
+    if {![dict exists $net_map $net_name]} {
+      dict set net_map $net_name [odb::dbNet_create $block eco_net_[dict size $net_map]]
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "[$inst getName] ([$master getName]) has no pin $pin"
+    }
+    $iterm connect [dict get $net_map $net_name]
+  }
+  dict set cells $name [list $master_name $lane $pins [$inst getName]]
+}
+
+# changed registers take the new cones
+set old_drivers {}
+set lane_registers [dict create]
+foreach end $ends {
+  lassign $end register net_name
+  if {![dict exists $frozen_insts $register]} {
+    error "changed register $register is not in the frozen design"
+  }
+  set inst [dict get $frozen_insts $register]
+  set d [$inst findITerm D]
+  set old_net [$d getNet]
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend old_drivers [$iterm getInst]
+    }
+  }
+  $d disconnect
+  $d connect [dict get $net_map $net_name]
+  set lane -
+  regexp {g_slice\[(\d+)\]} $register -> lane
+  dict lappend lane_registers $lane $inst
+}
+
+# dead gates
+# A combinational cell none of whose outputs has a load is removed, and so in
+# turn are the cells that drove only it. Registers, macros, spares and
+# physical cells stay.
+# The work list holds names, since a removed cell's handle must not be used.
+set removed {}
+set work [lmap inst $old_drivers {$inst getName}]
+while {[llength $work]} {
+  set inst [$block findInst [lindex $work end]]
+  set work [lrange $work 0 end-1]
+  if {$inst eq "NULL"} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] || [string match spare_* [$inst getName]]} continue
+  set loaded 0
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getBTerms]]} {
+        set loaded 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          set loaded 1
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  if {$loaded} continue
+  lappend removed [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend work [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+
+# new cells
+# Each starts at the centre of its lane's changed registers and then moves,
+# a few times over, to the mean place of the cells it connects to. The
+# detailed placer then puts it on the nearest free site, with every frozen
+# cell locked.
+set dbu [$block getDbUnitsPerMicron]
+dict for {lane registers} $lane_registers {
+  set xs [lmap inst $registers {lindex [centre $inst] 0}]
+  set ys [lmap inst $registers {lindex [centre $inst] 1}]
+  set lane_centre($lane) [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+set spread [dict create]
+dict for {name cell} $cells {
+  lassign $cell - lane - inst_name
+  if {[lsearch -exact $new_insts $inst_name] < 0} continue
+  lassign $lane_centre($lane) x y
+  dict set spread $inst_name [list $x $y]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  dict for {inst_name place} $spread {
+    set inst [$block findInst $inst_name]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {[dict exists $spread [$other_inst getName]]} {
+          lassign [dict get $spread [$other_inst getName]] x y
+        } else {
+          lassign [centre $other_inst] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      dict set spread $inst_name [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+dict for {inst_name place} $spread {
+  set inst [$block findInst $inst_name]
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# nets to route again: every net of a new, reused or moved cell, and every
+# net that gained or lost a pin
+set moved {}
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_places $name]} {
+    lassign [dict get $old_places $name] location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+    if {$location ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
+    dict set dirty $name 1
+  }
+}
+foreach name [dict keys $dirty] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set channel [open $reports/dirty_nets.txt w]
+puts $channel [join [lsort [dict keys $dirty]] \n]
+close $channel
+set channel [open $reports/removed_cells.txt w]
+puts $channel [join [lsort $removed] \n]
+close $channel
+
+set report [open $reports/patch.txt w]
+puts $report "changed registers       [llength $ends]"
+puts $report "cone cells              [dict size $cells]"
+puts $report "spare gates used        [llength $used_spares]"
+puts $report "cells added             [llength $new_insts]"
+puts $report "cells removed           [llength $removed]"
+puts $report "frozen cells moved      [llength $moved]"
+puts $report "nets to route again     [dict size $dirty]"
+puts $report ""
+puts $report "spare gates used: [lsort $used_spares]"
+puts $report "frozen cells moved: [lsort $moved]"
+close $report
+
+if {[llength $moved]} {
+  error "the detailed placer moved [llength $moved] frozen cells, see $reports/patch.txt"
+}
+
+write_db $::env(CPS_OUT)
