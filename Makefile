@@ -139,3 +139,4 @@ FORCE:
 
 include mk/own_checks.mk
 include mk/eco_flow.mk
+include mk/eco.mk

@@ -114,8 +114,9 @@ that applies decides:
 
 A section with ef = 1 ends the message: it and every later section of the
 message are dropped, and the message counts ``format`` once. Sections before it
-are kept. numPrbc = 0 is an empty section, which is accepted and writes
-nothing.
+are kept. In the frozen design numPrbc = 0 is an empty section, which is
+accepted and writes nothing. The ECO design expands it instead (numPrbc = 0
+after the ECO).
 
 Remote memory access messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,3 +415,56 @@ lose first, such as a remote memory access read. An egress message that a
 reset cuts short never gets ``eg_tlast``. The RU-side switch must therefore
 discard a partial message of each ``eg_tdest`` when this block's ``rst_n`` is
 asserted.
+
+numPrbc = 0 after the ECO
+-------------------------
+
+The ECO design differs from the frozen design in one rule, and the rest of
+this document holds for both. In the ECO design a section with numPrbc = 0 is
+not empty. It covers the carrier PRBs [startPrbc, carrier_prbs), which is the
+whole carrier when startPrbc is 0, and that range is then clipped to the
+window of each RU as in Section processing.
+
+The carrier size is the one shadowed for the section's table parity, that
+is, the value of ``carrier_prbs`` when the parity opened for the section's
+symbol. A write of the global configuration word while the symbol is open
+changes neither the expansion nor the carrier clip of that symbol's sections,
+and takes effect from the next symbol opened.
+
+Each RU whose window the range reaches receives the clipped part, with
+startPrbc counted from window_start and numPrbc the number of clipped PRBs,
+1 to 128. An RU never receives numPrbc = 0, so a section that covers a whole
+window of 128 PRBs is sent with numPrbc = 128. The clip is the same as for a
+section whose numPrbc runs exactly to the carrier end, and an expanded section
+is treated as such a section by every other rule: the beam map entry, the
+table index, ``replaced``, ``late`` and the order of the sections in a
+message. A section with ef = 1 still ends its message whatever its numPrbc.
+
+For example, with ``carrier_prbs`` = 273 a section with startPrbc = 150 and
+numPrbc = 0 covers carrier PRBs 150 to 272, and each RU receives:
+
+==== ============ ============= ================== ===========================
+RU   window_start window_length Carrier PRBs       Sent to the RU
+==== ============ ============= ================== ===========================
+0    0            100           none               nothing
+1    100          128           150 to 227         startPrbc = 50, numPrbc = 78
+2    200          128           200 to 272         startPrbc = 0, numPrbc = 73
+3    140          8             none               nothing
+4    150          16            150 to 165         startPrbc = 0, numPrbc = 16
+5    120          128           150 to 247         startPrbc = 30, numPrbc = 98
+==== ============ ============= ================== ===========================
+
+RU 2's window reaches past the carrier end and is clipped there, and RU 3's
+window ends before startPrbc.
+
+A section with numPrbc = 0 and startPrbc at or beyond the carrier end
+(startPrbc >= ``carrier_prbs``) covers no PRB. It is accepted, writes nothing
+for any RU and counts nothing, like any other section that lies wholly
+outside the carrier.
+
+The ports, the message formats, the register map and reset values, the ID
+word, the symbol window and tick rules, the counters, the latency figures
+(Ticks, and the first beat by edge K + 8) and the ingress and egress rates are
+the same in both designs. A lane takes an expanded section in one cycle, like
+any other section, although it may reach more RUs and so give egress more
+sections to carry.

@@ -164,28 +164,60 @@ are repaired again on the global routes, with 14 ps of hold margin, before
 detailed routing. The routed database is then extracted in a session of its
 own, because extraction drops the router's patches from the database it
 reads. A last repair stage reads those parasitics at SS, TT and FF and makes
-two kinds of change:
+four kinds of change, in this order:
 
+* every signal net with a pin over 80% of the Liberty slew limit (320 ps) at
+  any corner has the far half of its loads, split across the longer side of
+  their box, moved to a buffer at that half's centroid. Where the driver is a
+  buffer, the new buffer is a copy of it on the same input net, so the stage
+  count is unchanged;
+* setup is repaired with a margin of 5 ps at SS;
 * hold is repaired with a margin of 5 ps, since extraction loses several ps
   of hold at the SRAM data inputs;
 * every clock pin whose routed slew exceeds 55 ps at TT, against the limit of
   60 ps, is fixed, a macro pin by sizing up its own buffer and a leaf of
   registers by the same split as after the tree.
 
-The placement estimate reads low on long clock leaves (54.4 ps at SS after
-the tree, 60.3 ps at TT once routed, on one leaf of run r2), so the routed
-check is the one that counts. Cells that were already placed are locked in
-that stage, and only the nets of new, moved and resized cells are routed
-again. The clock edits come after the hold repair, because the timer's
-parasitics cannot follow cells created directly in the database, so the
-final stage's timing and the sign-off run judge their effect on hold.
+The slew split replaces repair_design, which finds such nets on the extracted
+wires but buffers them with the placement estimate, and so leaves them as
+they are. A split net's wires are routed again, so its pins must end inside
+10% of the limit, and splitting from 80% leaves room for that. The placement
+estimate reads low on long clock leaves (54.4 ps at SS after the tree,
+60.3 ps at TT once routed, on one leaf of run r2), so the routed check is the
+one that counts. Cells that were already placed are locked in that stage, and
+only the nets of new, moved and resized cells are routed again. The clock
+edits come after the hold repair, because the timer's parasitics cannot
+follow cells created directly in the database, so the final stage's timing
+and the sign-off run judge their effect on hold. The slew splits are made
+through the timer's own netlist commands, ahead of the repairs, so that
+setup and hold are repaired with them in place.
+
+Correlation with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command extracts the layout with the kit's rules and times one
+corner a session, the parasitics read before the constraints. The port
+budgets take their reference register from the clock arrivals timed when the
+constraints are read, so the order matters: read before the parasitics, the
+reference is chosen from arrivals without wires and port paths read up to
+4.7 ps off. With several corners in one session, one reference register is
+chosen for all of them, which reads port paths up to 2 ps pessimistic at SS
+against one corner a session. The final stage therefore times each corner in
+a session of its own, in the sign-off order, and its figures equal the
+sign-off command's on the same database (run r4 record). The repair stages
+keep all corners in one session, so their setup and hold margins of 5 ps
+cover that offset.
 
 Scan
 ----
 
 Every flop but the four of the reset synchronizer is replaced by an ``SDFH``
 scan flop and stitched into one of eight chains, balanced within 5%, by
-placement. ``SDFH`` has an inverted output only, so each chain inverts. The
+placement. Chain i takes the i-th strip of the die from the west, and inside
+it the flops of one clock branch after another. A hop between two branches
+gets little or no common clock path, so it needs hold buffers that a hop
+inside a branch does not (1.55 against 0.11 a hop in run r3), and each chain
+therefore crosses between branches only once for each branch of its strip. ``SDFH`` has an inverted output only, so each chain inverts. The
 scan ports stand in the RTL with ``scan_out`` tied low, and the flow rewires
 them to the chains.
 
@@ -338,8 +370,137 @@ ECO.
 ECO
 ---
 
-After closure, numPrbc = 0 will mean the rest of the carrier from startPrbc,
-expanded in each lane before clipping. The carrier register exists in the
-frozen design and every lane already computes the end of a section's range
-from it, so the change is confined to that calculation in each lane. Each
-slice keeps a group of spare cells and free area next to its lane for it.
+After closure, interop testing found a DU that sends numPrbc = 0 for the
+whole carrier. The ECO makes each lane expand such a section before it clips:
+numPrbc = 0 covers the carrier from startPrbc to the carrier end, which is the
+whole carrier when startPrbc is 0. What the RUs then receive is specified in
+the Interface document (numPrbc = 0 after the ECO). The frozen design keeps
+its own behaviour, in which numPrbc = 0 is an empty section, and make still
+rebuilds it exactly from the frozen RTL.
+
+Rules settled for the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================= =====================================================
+Question                                  Rule
+========================================= =====================================================
+startPrbc above 0                         the range is [startPrbc, carrier_prbs), the rest of the
+                                          carrier. startPrbc is never ignored
+carrier size used by a lane               the one shadowed for the section's table parity, as for
+                                          the carrier clip
+expanded range wider than a window        clipped like any section, and the RU receives numPrbc
+                                          1 to 128, never 0
+startPrbc at or beyond the carrier end    empty: nothing is written for any RU and nothing counts
+ef = 1 together with numPrbc = 0          ef decides first, and the message ends there
+========================================= =====================================================
+
+startPrbc is kept rather than read as 0, so a DU that means the whole carrier
+sends startPrbc = 0. The range ends at the carrier end because that is the
+only end that a lane can take from its own inputs. A whole carrier's width
+counted from startPrbc would reach past the carrier and be clipped back to the
+same range, so that reading gives the same result. The shadowed size is used
+because the frozen lane already selects it by the section's parity, and a
+carrier write inside a symbol must not change the PRBs of sections already
+admitted to it (Design review, finding R4). An RU never receives numPrbc = 0,
+because each RU sees only its own window and the block cannot know what 0
+means on the RU side. A count of 128 fits the 8-bit field.
+
+The ports, the outline, the pin positions, the port budgets, the macro
+placement, the register map, both latency budgets, the throughput and every
+counter stay as they are, and every target of the specification applies to
+the ECO as well.
+
+Lane change
+~~~~~~~~~~~
+
+The frozen lane computes the end of a section's range, startPrbc + numPrbc,
+between the broadcast capture and the first clip register, and the carrier
+clip (``carrier_end``), the carrier test (``carrier_live``) and the window
+test (``window_reached``) all read that end. The ECO replaces the end with
+the captured carrier size when numPrbc is 0. The three terms that read it
+then follow with no change of their own: the clip keeps the carrier end,
+``carrier_live`` reduces to startPrbc < carrier_prbs and ``window_reached`` to
+window_start < carrier_prbs.
+
+The zero test of numPrbc runs beside the 11-bit adder, so the change adds one
+2:1 multiplexer level to the section end in the same stage. No register is
+added, and the section path keeps its edges (Units, Front and back). The
+change is ``eco/rtl.patch``, applied by make to a copy of the RTL. Each slice
+keeps a group of spare cells and free area next to its lane for it.
+
+ECO bench
+~~~~~~~~~
+
+The reference model follows the ECO when it is compiled with
+``CPS_ECO_FULL_CARRIER`` defined, and is the frozen design's model otherwise,
+so the frozen bench is unchanged. The testbench patch (``eco/tb.patch``)
+defines it at the head of the model's patched copy. ``make eco-src`` lays the
+patched RTL, the patched bench, the SRAM models and the ECO's design file
+under ``build/cps_eco/src``, and lays them again only when the content of an
+input changes. The design file is committed as ``eco/design.json`` with its
+file lists pointing into that copy. The ECO's sign-off configuration is
+``signoff/cps_eco.toml``, and ``make eco-bench`` runs its bench, coverage and
+mutants.
+
+The bench takes at most twelve runs, so the ECO bench keeps eleven of the
+frozen runs and gives the place of the second random seed to the new
+``full_carrier`` run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ECO run
+     - Frozen run
+   * - ``workload``
+     - ``workload``, unchanged, with its throughput figure
+   * - ``idle``, ``reset``, ``config``, ``admission``, ``busy_tick``,
+       ``window_write``, ``skipped_tick``, ``rewrite``
+     - the same runs, unchanged
+   * - ``random`` seed 1
+     - ``random`` seed 1. One section in ten that it draws has numPrbc = 0,
+       and the model expands it
+   * - ``drops``
+     - ``drops``, with the hand counts of RU 1 and RU 5 changed, because its
+       two sections with numPrbc = 0 now reach both RUs and replace an entry
+       in each
+   * - ``full_carrier``
+     - new
+   * - (none)
+     - ``random`` seed 2, not run on the ECO bench
+
+``full_carrier`` sends sections with numPrbc = 0 to every lane, with windows
+at and away from PRB 0, startPrbc at 0 and above it, and ordinary sections
+beside them. It works the example of the Interface document and checks, by
+hand, what each RU's table holds before each tick. It covers both sections of
+one beat with numPrbc = 0, startPrbc at and past the carrier end, an ordinary
+section across the carrier end, the largest carrier that ``carrier_prbs``
+holds (1023 PRBs) with windows that end at it, reach past it and start on its
+last PRB or at its end, a carrier and window write while a symbol is open, a
+full symbol of sections at one a cycle, random back-pressure, and egress held
+low during a walk while the next symbol is written.
+
+The ECO bench run of the sign-off command (design, bench, coverage and
+mutants on the patched copy) passes every run and gives:
+
+========================== ====================================================
+Figure                     ECO bench run
+========================== ====================================================
+sustained all-overlap rate 3.0514 cycles a section (ratio 1.017)
+line coverage              99.76% (842 of 844)
+branch coverage            99.14% (344 of 347)
+mutants                    29 of 30 caught, and 19 of 20 in control logic
+========================== ====================================================
+
+The two survivors are the ones that the frozen design's draw leaves
+(Verification), and no mutant of that draw falls in the changed lines. With
+the switch defined, the frozen bench fails against the frozen RTL in the two
+``random`` runs and in ``drops``, which are the runs that send numPrbc = 0,
+and passes the other nine. The ECO bench fails against the frozen RTL in
+``random``, ``drops`` and ``full_carrier``, the first mismatch of
+``full_carrier`` being RU 2's section from the example (expected startPrbc 0,
+numPrbc 73). A mutant placed by hand in the changed lines, which holds bit 0
+of the carrier size at 0 in the section end, fails ``full_carrier`` and
+``random`` (in ``full_carrier``, RU 2 receives numPrbc = 72 where 73 is due).
+Gate-level runs of the ECO bench belong to the ECO's full sign-off run and
+were not part of this one.

@@ -8,6 +8,13 @@ package cps_model_pkg;
   localparam logic [31:0] ID_VALUE = 32'h4350_5331;
   localparam int COUNTER_MAX = 16'hffff;
 
+  // numPrbc = 0 is empty in the frozen design and runs to the carrier end after the ECO
+`ifdef CPS_ECO_FULL_CARRIER
+  localparam bit FULL_CARRIER = 1'b1;
+`else
+  localparam bit FULL_CARRIER = 1'b0;
+`endif
+
   // a tick sampled this many edges after a beat's acceptance sends its sections
   localparam int WRITTEN_BY = 7;
 
@@ -771,7 +778,7 @@ package cps_model_pkg;
           message_cut = 1'b1;
           continue;
         end
-        if (word[39:32] == 8'd0) begin
+        if (word[39:32] == 8'd0 && !FULL_CARRIER) begin
           continue;
         end
         beam = word[7:0];
@@ -832,7 +839,11 @@ package cps_model_pkg;
       start = shadow_start[parity][ru];
       length = shadow_length[parity][ru];
       low = word[49:40];
-      high = low + int'(word[39:32]);
+      if (word[39:32] == 8'd0 && FULL_CARRIER) begin
+        high = shadow_carrier[parity];
+      end else begin
+        high = low + int'(word[39:32]);
+      end
       if (low < start) begin
         low = start;
       end
