@@ -30,6 +30,8 @@ r3    ad49f39     sign-off         +3.2     0.0          +1.5     0          0  
 r4a   dd507d7     sign-off,        +7.9     0.0          +1.7     0          0     void: 480 loads of
       on r3's     failed                                                           split nets left
       routes                                                                       undriven
+r4    b00d0cb     sign-off         +5.1     0.0          +4.5     0          0     9,428 placed, 64,190
+                                                                                   cells
 ===== =========== ================ ======== ============ ======== ========== ===== ==================
 
 .. toctree::
@@ -41,3 +43,4 @@ r4a   dd507d7     sign-off,        +7.9     0.0          +1.7     0          0  
    r2_routed_repair
    r3_clean_checkout
    r4a_split_nets
+   r4_closure

@@ -9,50 +9,53 @@ each RU its own messages, one per layer in PRB order, merged onto one egress
 stream tagged by RU. It is one flat block in ASAP7 at 1.0625 GHz, with six RU
 lanes and 15 SRAMs.
 
-![routed layout of run r3, signal layers M3 to M7](runs/pictures/layout_r3.png)
+![routed layout of run r4, signal layers M3 to M7](runs/pictures/layout_r4.png)
 
-The design is **signed off**: run r3, a clean-checkout `make signoff` of
-commit ad49f39, gave `SIGNOFF PASS cps: 28 passed` with the pending list
-empty (commit 776fc14, same database), and all six of the project's own
-checks passed on it (`runs/r3_clean_checkout.rst`). Setup, hold and the
-slew limit at FF each pass by under 4 ps, so a change to the routed
-database needs the routed repair stage and a full sign-off run again. The
-numPrbc = 0 change is still to come as an ECO.
+The frozen design is **signed off**: run r4 rebuilt it from placement with
+commit b00d0cb and gave `SIGNOFF PASS cps: 28 passed` with the pending list
+empty, and all six of the project's own checks passed on it
+(`runs/r4_closure.rst`). Its routed database is the start of the numPrbc = 0
+ECO, which is built by `make eco-final` and signed off with
+`signoff/cps_eco.toml`.
 
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
 10,393.2 um2 of macros, at 54% starting utilization and 2:1
 (specification, RTL freeze and Floorplan). A later RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test, and goes in as an ECO.
 
 ## Targets
 
-| Target | Specification | Measured | Run, commit |
+Figures of the frozen design are from run r4 (sign-off command and own
+checks on the same database).
+
+| Target | Specification | Measured, frozen design | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +3.2 ps, extracted parasitics | r3, ad49f39 |
-| hold at FF | uncertainty 8 ps | +1.5 ps | r3, ad49f39 |
-| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | r3, bench |
-| section accepted to table write | 10 edges | 9 edges by design, checked by the ``admission`` run | r3, bench |
-| tick to first egress beat | 9 edges | 7 edges by design, checked by the ``admission`` run | r3, bench |
-| cells | about 50,000 | 58,388 synthesized, 67,656 placed with tree, repair and hold buffers | r3, ad49f39 |
-| SLVT share | at most 32% of cells | 0.20% | r3, own check |
-| idle standard-cell power | at most 15% of full load | 7.88% (2.29 mW idle, 29.00 mW workload, TT with extracted parasitics) | r3, own check |
-| static IR drop | at most 2% per rail | VDD 1.65%, VSS 1.66% | r3, ad49f39 |
-| outline | 2:1 at 54% starting utilization | 272.70 x 136.35 um die, 53.9% at the start, 57.0% routed | r3 |
-| scan | eight chains within 5% | eight chains of 1,471 flops, shift simulation passes | r3, own check |
-| clock tree | clock pin slew at TT at most 60 ps | 32.8 ps; register insertion 328 to 397 ps at SS, skew 69 ps | r3, own check |
-| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 319.2 ps against 320 ps at FF | r3, ad49f39 |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | r3 |
-| mutants, coverage | signoff's bars | 29 of 30 and 19 of 20 control mutants caught; 99.76% of lines, 99.13% of branches | r3 |
+| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +5.1 ps, extracted parasitics | r4 |
+| hold at FF | uncertainty 8 ps | +4.5 ps | r4 |
+| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | r4, bench |
+| section accepted to table write | 10 edges | 9 edges by design, checked by the ``admission`` run | r4, bench |
+| tick to first egress beat | 9 edges | 7 edges by design, checked by the ``admission`` run | r4, bench |
+| cells | about 50,000 | 58,388 synthesized, 64,190 placed with tree, repair and hold buffers | r4 |
+| SLVT share | at most 32% of cells | 0.21% | r4, own check |
+| idle standard-cell power | at most 15% of full load | 7.90% (2.289 mW idle, 28.978 mW workload, TT with extracted parasitics) | r4, own check |
+| static IR drop | at most 2% per rail | VDD 1.65%, VSS 1.73% | r4 |
+| die area | at most 37,183 um2, 2:1 at 54% starting utilization | 272.70 x 136.35 um (37,182.6 um2), 53.9% at the start, 56.3% routed | r4 |
+| scan | eight chains within 5% | eight chains of 1,471 flops, shift simulation passes | r4, own check |
+| clock tree | clock pin slew at TT at most 60 ps | 34.3 ps; register insertion 331 to 399 ps at SS, skew 68 ps | r4, own check |
+| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 255.4 ps against 320 ps at FF | r4 |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | r4 |
+| mutants, coverage | signoff's bars | 29 of 30 and 19 of 20 control mutants caught; 99.76% of lines, 99.13% of branches | r4 |
 
 The SRAMs have typical timing views only, derated by 10%, and no layout, so
-every figure that touches them is an estimate. Two mutants of the sign-off
-draw survive, one in the ingress queue-empty term (`cps_ingress.sv`) and one
-in the beam-map enable of a failed remote memory access (`cps_config.sv`).
-Neither changes any port, as the specification argues by hand (Verification).
-No formal proof was run. The ingress one gave port traces equal to the
-design's through every bench run and 78 more random seeds, and no test was
-added for either, since a test that passes on both cannot catch them.
+every figure that touches them is an estimate: the worst setup path of r4 is
+an SRAM read. Two mutants of the sign-off draw survive, one in the ingress
+queue-empty term (`cps_ingress.sv`) and one in the beam-map enable of a
+failed remote memory access (`cps_config.sv`). Neither changes any port, as
+the specification argues by hand (Verification). No formal proof was run.
+The ingress one gave port traces equal to the design's through every bench
+run and 78 more random seeds, and no test was added for either, since a test
+that passes on both cannot catch them.
 
 ## Status
 
