@@ -17,7 +17,7 @@ hash_inputs = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
 # stage scripts read CPS_IN and write CPS_OUT, with their reports and log beside it
 run_stage = CPS_IN=$< CPS_OUT=$@ CPS_REPORTS=$(@D) $(OPENROAD) -log $(@D)/log.txt
 
-.PHONY: all synth floorplan power place cts route fix final views signoff test bench early check-floorplan
+.PHONY: all synth floorplan power place cts route fix final views signoff test bench bench-eco early check-floorplan
 .DELETE_ON_ERROR:
 
 all: final
@@ -101,16 +101,22 @@ $(BUILD)/views/inputs.sha256: $(BUILD)/final/cps.odb flow/views.tcl flow/views_t
 $(BUILD)/views/cps.lef: $(BUILD)/final/cps.odb $(BUILD)/views/inputs.sha256
 	$(run_stage) flow/views.tcl
 
-# sign-off
-# the command and the project's own checks both run, and either one failing fails the target
-signoff: final views
+# sign-off of the frozen design and of the ECO
+# the command and the project's own checks run on both, and any one failing fails the target
+signoff: final views eco-src eco-final eco-views
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory own-checks || touch $(BUILD)/signoff.failed
+	signoff run signoff/cps_eco.toml -j $(THREADS) --out $(ECO)/signoff || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory own-checks-eco || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+
+# the ECO's bench in CI, without its coverage and mutants, which make signoff runs
+bench-eco: eco-src
+	signoff run signoff/cps_eco.toml -j $(THREADS) --only design,bench --out $(ECO)/signoff-bench-ci
 
 early: place
 	$(SIGNOFF) --early $(BUILD)/place/cps.odb --out $(BUILD)/signoff-early
@@ -120,7 +126,7 @@ check-floorplan: place
 
 # continuous integration
 # each step runs even when an earlier one failed, and the last line counts them
-TEST_STEPS := bench synth place early check-floorplan
+TEST_STEPS := bench bench-eco synth place early check-floorplan
 
 test:
 	@passed=0; failed=0; \

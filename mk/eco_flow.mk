@@ -2,7 +2,7 @@
 ECO := build/cps_eco
 ECO_RTL := $(addprefix $(ECO)/src/,$(RTL))
 
-.PHONY: eco-synth eco-cones eco-patch eco-route eco-fix eco-final eco-views own-checks-eco
+.PHONY: eco-synth eco-cones eco-patch eco-route eco-fix eco-final eco-views own-checks-eco eco-frozen-table
 
 eco-synth: $(ECO)/synth/cps.v
 eco-cones: $(ECO)/cones/cones.txt
@@ -95,3 +95,7 @@ own-checks-eco: $(ECO)/final/cps.odb
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# [frozen] table of the ECO's sign-off configuration, written from both final layouts
+eco-frozen-table: $(BUILD)/final/cps.odb $(ECO)/final/cps.odb
+	scripts/eco_frozen_table $(BUILD)/final/cps.def $(ECO)/final/cps.def signoff/cps_eco.frozen.toml

@@ -1,9 +1,11 @@
-include = "signoff/cps.limits.toml"
+include = ["signoff/cps.limits.toml", "signoff/cps_eco.frozen.toml"]
 design = "build/cps_eco/src/design.json"
 patience = 4
 
 [files]
 synth = "build/cps_eco/synth/cps.v"
+odb = "build/cps_eco/final/cps.odb"
+gds = "build/cps_eco/final/cps.gds"
 
 [[mode]]
 name = "func"
