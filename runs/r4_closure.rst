@@ -63,11 +63,16 @@ setup, TT         +179.0 ps       +179.039 ps
 hold, TT          +15.6 ps        +15.623 ps
 ================= =============== ================
 
-The repair stages keep SS, TT and FF in one session, and there port paths
-read up to 2 ps pessimistic at SS, because one port-budget reference
-register is chosen for all corners (r4a record). In r4 the routed repair
-stage read the ``in_tdata[13]`` path at +1.95 ps and repaired it to
-+5.2 ps with its 5 ps margin, and sign-off now reads it at +5.5 ps.
+The repair stages keep SS, TT and FF in one session, and there one
+port-budget reference register is chosen for all corners. On run r3's final
+database that read port paths 1.9 ps pessimistic at SS against one corner a
+session (r4a record), so the 5 ps margins of the repair stages cover it. In
+r4 the routed repair stage read the ``in_tdata[13]`` path at +1.95 ps and
+repaired it to +5.2 ps in its own view, with estimates on the changed nets.
+Sign-off reads the same path at +19.6 ps on the final database. That offset
+was not taken apart: it holds the hold buffers and wires that the stage
+changed after its own reading, and the one-session reference register. It
+errs on the safe side, but it is more than the 2 ps measured on r3.
 
 Hold buffers
 ------------
@@ -168,7 +173,7 @@ The worst paths of the sign-off run, in both modes:
 
 Three margins got worse. Port skew rose from 16.1 to 22.7 ps, because the
 new clock tree, built on the new placement, puts the port registers up to
-22.7 ps from the mean arrival at SS (limit 30 ps). The VSS drop rose from
+22.7 ps from the mean arrival at SS (limit 47.1 ps, 5% of the period). The VSS drop rose from
 1.66% to 1.73%, at the same clock buffer of slice 3 and with the same
 power. The routing differs everywhere after the new placement, and the
 cause of the 0.07 point was not traced. The clock pin slew rose by 1.5 ps
