@@ -1,0 +1,381 @@
+Integration
+===========
+
+Copernicus-CPS is the downlink C-plane section splitter and merger of one DU
+port of the fronthaul multiplexer, which holds four copies of it. It is one
+flat ASAP7 block, ``cps_top``, of 272.70 x 136.35 um with six RU lanes, 15
+SRAMs and 64,190 placed cells, clocked by ``clk`` at 1.0625 GHz (941.176 ps).
+DU messages arrive on the west edge, the RU-side switch takes the egress
+stream on the east edge, and the symbol tick comes in on the south edge.
+Signal wiring stays on M7 and below, and the supply enters only through M9
+straps. What is seen at the ports is specified in the Interface document.
+
+Every figure below is from run r4 (commit b00d0cb, rebuilt from placement,
+which passed sign-off), taken from its database in ``build/cps/final/``, its
+sign-off report or its own checks, as each section says. Pins and supply
+straps are those of the floorplan and power-grid stages, which r4 shares
+with run r3.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final database into
+``build/cps/views/``. The views of the ECO design are written under
+``build/cps_eco/views/`` with the same file names.
+
+================================================= ==================================================
+File                                              Contents
+================================================= ==================================================
+``cps.gds``                                       layout
+``cps.v``                                         netlist, with the scan chains
+``cps.lef``                                       abstract with pins and supply straps, and M1 to
+                                                  M9 obstructed over the whole block
+``cps_SS.lib``, ``cps_TT.lib``, ``cps_FF.lib``    timing model of ``cps_top`` at SS (0.63 V, 100 C),
+                                                  TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+``cps_SS.spef``, ``cps_TT.spef``, ``cps_FF.spef`` parasitics of the final database
+``cps_func.sdc``, ``cps_shift.sdc``               constraints of the functional and scan shift
+                                                  modes, as read after the clock tree
+================================================= ==================================================
+
+Each Liberty file is written in an OpenROAD session of its own with only its
+corner loaded, because with several corners loaded every model gets the slow
+clock-to-output. It is written from the functional constraints with the
+``set_driving_cell`` lines taken out, since the model would otherwise count the
+clock port's driver into every arc. The constraints actually used are kept
+beside it as ``cps_func_model_SS.sdc`` and so on. The arcs count from the
+``clk`` pin, so the block's clock tree is inside them. The three SPEF files
+hold the same parasitics, because the kit has one set of extraction rules.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.2 um shape on the die edge, on M4 on the west
+and east edges and on M5 on the north and south edges, centred on a routing
+track. Positions are pin centres along the edge, measured from the south-west
+corner of the die. A bus is written in the order of its positions, so
+``in_tdata[0:63]`` has bit 0 at 13.980 um and bit 63 at 60.972 um. Steps
+within a bus vary by one track (0.048 um), because each pin is snapped to the
+track nearest its even share of the edge.
+
+West edge, ingress from the eCPRI MAC. The low half of the beat lies below the
+controls and the high half above them.
+
+================ ===== ========= ===== ================= ==============
+Pins             Count Direction Layer Centre (um)       Pitch (um)
+================ ===== ========= ===== ================= ==============
+in_tdata[0:63]   64    input     M4    13.980 to 60.972  0.720 to 0.768
+in_tkeep[0:15]   16    input     M4    61.692 to 72.444  0.672 to 0.720
+in_tlast         1     input     M4    73.164
+in_tvalid        1     input     M4    73.884
+in_tready        1     output    M4    74.604
+in_tdata[64:127] 64    input     M4    75.324 to 122.316 0.720 to 0.768
+================ ===== ========= ===== ================= ==============
+
+East edge, egress to the RU-side switch:
+
+=============== ===== ========= ===== ================== ==============
+Pins            Count Direction Layer Centre (um)        Pitch (um)
+=============== ===== ========= ===== ================== ==============
+eg_tdata[0:127] 128   output    M4    13.980 to 105.708  0.720 to 0.768
+eg_tkeep[0:15]  16    output    M4    106.428 to 117.276 0.720 to 0.768
+eg_tlast        1     output    M4    117.996
+eg_tdest[0:3]   4     output    M4    118.716 to 120.876 0.720
+eg_tvalid       1     output    M4    121.596
+eg_tready       1     input     M4    122.316
+=============== ===== ========= ===== ================== ==============
+
+South edge, symbol tick from the PTP timing unit, with the clock and reset at
+the middle of the edge:
+
+============= ===== ========= ===== ================== ==============
+Pins          Count Direction Layer Centre (um)        Pitch (um)
+============= ===== ========= ===== ================== ==============
+sym_num[0:15] 16    input     M5    122.700 to 134.172 0.720 to 0.768
+sym_tick      1     input     M5    134.940
+clk           1     input     M5    136.332
+rst_n         1     input     M5    137.820
+============= ===== ========= ===== ================== ==============
+
+North edge, scan. The pair of chain *c* stands over the middle of the *c*-th
+eighth of the core from the west, ``scan_in`` 2.016 um west of its ``scan_out``.
+
+============= ===== ========= ===== ================= ================
+Pins          Count Direction Layer Centre (um)       Pitch (um)
+============= ===== ========= ===== ================= ================
+scan_in[0:7]  8     input     M5    17.916 to 252.732 33.504 to 33.552
+scan_out[0:7] 8     output    M5    19.932 to 254.748 33.504 to 33.552
+scan_en       1     input     M5    139.836
+============= ===== ========= ===== ================= ================
+
+These tables and the strap table below were printed from the database of run
+r3 by ``scripts/pin_map.tcl``, whose floorplan and grid r4 keeps::
+
+    CPS_IN=build/cps/final/cps.odb openroad -no_splash -exit -threads 4 scripts/pin_map.tcl
+
+The pins of the ECO database must match these exactly.
+
+Supply
+------
+
+The supply pins are 14 pairs of vertical M9 straps, 1.6 um wide, with VDD to
+the west and VSS to the east of each pair and 1.2 um between them. They run
+the height of the core, from y = 2.12 to 2.15 um up to y = 134.20 to 134.23
+um. Pairs do not stand at one pitch. The power-grid stage places a pair over
+the middle of every SRAM and inside every row segment, and then adds pairs
+until no two stand more than its derived pitch apart, so the spacing runs
+from 10.20 to 24.20 um (specification, Power grid).
+
+==== ===== ====================== ====================== =========== ==================
+Pair Layer West strap, x (um)     East strap, x (um)     Centre (um) From previous (um)
+==== ===== ====================== ====================== =========== ==================
+0    M9    VDD 3.929 to 5.529     VSS 6.729 to 8.329     6.13
+1    M9    VDD 14.130 to 15.730   VSS 16.930 to 18.530   16.33       10.20
+2    M9    VDD 33.646 to 35.246   VSS 36.446 to 38.046   35.85       19.52
+3    M9    VDD 44.440 to 46.040   VSS 47.240 to 48.840   46.64       10.79
+4    M9    VDD 57.352 to 58.952   VSS 60.152 to 61.752   59.55       12.91
+5    M9    VDD 81.554 to 83.154   VSS 84.354 to 85.954   83.75       24.20
+6    M9    VDD 105.736 to 107.336 VSS 108.536 to 110.136 107.94      24.18
+7    M9    VDD 124.474 to 126.074 VSS 127.274 to 128.874 126.67      18.74
+8    M9    VDD 148.676 to 150.276 VSS 151.476 to 153.076 150.88      24.20
+9    M9    VDD 172.858 to 174.458 VSS 175.658 to 177.258 175.06      24.18
+10   M9    VDD 191.596 to 193.196 VSS 194.396 to 195.996 193.80      18.74
+11   M9    VDD 215.798 to 217.398 VSS 218.598 to 220.198 218.00      24.20
+12   M9    VDD 239.980 to 241.580 VSS 242.780 to 244.380 242.18      24.18
+13   M9    VDD 259.349 to 260.949 VSS 262.149 to 263.749 261.55      19.37
+==== ===== ====================== ====================== =========== ==================
+
+The abstract obstructs M1 to M9 over the whole block, so the top reaches the
+straps from the Pad layer above them, through V9 where its straps cross them.
+Every one of the 28 straps must be connected, and each must be fed along its
+length. A strap fed only at its ends adds the drop along 132 um of M9, and a
+strap left out moves the current of its rows onto its neighbours. Neither is
+in the block's figures below.
+
+The sign-off command's drop check feeds a net over all of its block pins on
+their highest layer, here the 14 M9 pin shapes of the net, as ideal sources.
+The block's drop therefore counts from the straps downward, and everything
+above them belongs to the top: its grid, its vias onto the straps, and the
+drop along a strap between the top's feed points. In run r4 the block drew
+110.5 mW at TT on the testbench workload, 81.6 mW of it in the SRAMs, which is
+158 mA on each rail at 0.7 V, and the drop was:
+
+==== =============== ========================================= ================ ===============
+Rail Drop            Worst point                               x, y (um)        Left within 2%
+==== =============== ========================================= ================ ===============
+VDD  1.65% (11.5 mV) ``clkbuf_4_3_0_g_slice[4].u_builder.clk`` 161.14, 40.23    2.46 mV (0.35%)
+VSS  1.73% (12.1 mV) ``clkbuf_3_0_0_g_slice[3].u_builder.clk`` 73.49, 21.06     1.92 mV (0.27%)
+==== =============== ========================================= ================ ===============
+
+The specification's limit is 2% of 0.7 V (14 mV) on each rail. Static drops
+of the levels add, so a cell of this block sees the top's drop at the strap
+plus the block's own. The top must keep its own drop at the straps within the
+chip's total limit minus the block's share. With a chip limit of 2%, that is
+the last column, at every strap and with the current above. The SRAM power is
+only what their Liberty files and the specification's figure for each macro
+state, so the power and both drops are estimates.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge. Its tree is built from a
+cluster of 16 clock gates at the die centre with BUFx4 to BUFx12 LVT buffers,
+and the SRAM clock pins hang on the trees of their own domains through one
+buffer each (specification, Clock tree). The insertion delay from the ``clk``
+pin, from the clock report of run r4 on the final database with its SPEF, is:
+
+====== ========= ====== ======== ========= ======== ===========
+Corner Sinks     Pins   Min (ps) Mean (ps) Max (ps) Spread (ps)
+====== ========= ====== ======== ========= ======== ===========
+SS     registers 11,784 331.3    368.2     399.2    67.9
+SS     SRAMs     15     337.6    385.1     429.9    92.2
+FF     registers 11,784 188.1    210.2     236.7    48.6
+FF     SRAMs     15     184.5    214.6     243.7    59.2
+====== ========= ====== ======== ========= ======== ===========
+
+These are latest arrivals, with the 5% late derate of the constraints. Over
+registers and SRAMs together the spread is 98.6 ps at SS and 59.2 ps at FF.
+The worst clock pin slew at TT is 34.3 ps.
+
+The top's tree balances against the mean arrival from which the port budgets
+count. The sign-off command puts it at 344.0 ps at SS, 249.2 ps at TT and
+196.8 ps at FF in run r4, which is the midpoint of the mean early and mean
+late arrivals at the registers. The delivered SDC writes every port delay
+against the clock pin of ``g_slice[4].u_builder.walk_bits[38]``, whose arrival
+lies nearest that mean. The 306 registers on port paths stand within 22.7 ps of it at SS,
+17.3 ps at TT and 14.6 ps at FF.
+
+The block was closed with these clock assumptions, which the delivered SDC
+carries:
+
+======================== ===============================================
+Item                     Value
+======================== ===============================================
+setup uncertainty        28 ps, both modes
+hold uncertainty         8 ps, both modes
+derate, cells and nets   0.95 early, 1.05 late
+derate, SRAM cells       0.90 early, 1.10 late (typical-only views)
+driver of every input    ``BUFx2_ASAP7_75t_R``, ``clk`` included
+======================== ===============================================
+
+Port budgets
+------------
+
+The port budgets are the specification's. Each counts from the block's mean
+clock arrival at its registers (above), not from the ``clk`` pin. The part of
+the period left inside the block is the period less the outside delay and the
+28 ps of setup uncertainty.
+
+===== ================================ ====== ================ ======== =============== ==================
+Edge  Ports                            Dir    Outside, max     Min      Inside          Driver or load
+===== ================================ ====== ================ ======== =============== ==================
+west  ``in_tdata``, ``in_tkeep``,      in     380 ps           0        533 ps          ``BUFx2_ASAP7_75t_R``
+      ``in_tlast``, ``in_tvalid``
+west  ``in_tready``                    out    380 ps           0        533 ps          4 fF
+east  ``eg_tdata``, ``eg_tkeep``,      out    470 ps           0        443 ps          10 fF
+      ``eg_tlast``, ``eg_tdest``,
+      ``eg_tvalid``
+east  ``eg_tready``                    in     470 ps           0        443 ps          ``BUFx2_ASAP7_75t_R``
+south ``sym_tick``, ``sym_num``        in     510 ps           0        403 ps          ``BUFx2_ASAP7_75t_R``
+south ``rst_n``                        in     376.5 ps         none     see Reset       ``BUFx2_ASAP7_75t_R``
+north ``scan_en``, ``scan_in``         in     40% of period    0        537 ps, shift   ``BUFx2_ASAP7_75t_R``
+                                                                        5,972 ps
+north ``scan_out``                     out    40% of period    0        537 ps, shift   4 fF
+                                                                        5,972 ps
+===== ================================ ====== ================ ======== =============== ==================
+
+In scan shift every port gets 40% of the 10 ns period (4,000 ps).
+
+What this asks of the neighbours, with the maximum checked at SS and the
+minimum at FF and SS:
+
+* An input's maximum covers the neighbour's clock arrival against the block's
+  mean arrival, its clock-to-output and the wire to the pin, driven no weaker
+  than ``BUFx2_ASAP7_75t_R``.
+* An output's maximum covers the wire from the pin, the neighbour's setup and
+  any lead of its clock against the block's mean arrival.
+* A minimum of 0 means that the block meets hold with input data that
+  changes as early as its mean clock arrival, and that its outputs change no
+  earlier than that arrival. A neighbour clocked later than the block's mean
+  arrival must cover the difference and its own hold in its wire.
+* The loads are those the outputs were closed with, 10 fF on ``eg_*`` for
+  the route across the die to the switch. A larger load delays the output
+  beyond what the budget assumed, and the block's Liberty shows by how much.
+
+The west budget is nearly used in full. The worst port path of run r4 at SS
+starts at ``in_tdata[13]`` and ends at ``u_ingress.ready_q`` with 19.6 ps to
+spare, so an eCPRI MAC whose data comes about 20 ps later than its 380 ps
+budget fails inside the block. The
+minimum of 0 also put hold buffers behind the west pins.
+
+Reset
+-----
+
+``rst_n`` is the block's only reset, active low, and may be asserted
+asynchronously. It reaches only the first stage of a two-flop synchronizer,
+which synchronizes both its assertion and its release. The constraints give it
+the 40% input budget, a bound of one period from the pin to that flop
+(``set_max_delay -ignore_clock_latency``) and no hold check, so the top can
+drive it from any source. With ``rst_n`` first sampled low at edge R, the
+Interface document (Reset) specifies:
+
+======= ==================================================================
+Edge    State
+======= ==================================================================
+R       ``rst_n`` sampled low
+R + 3   ``in_tready`` and ``eg_tvalid`` low, and they stay low while reset is
+        asserted
+R + 4   every other flop in reset, so no transfer completes at an edge at
+        which the logic behind a port is reset
+R + 5   ``eg_tkeep``, ``eg_tlast`` and ``eg_tdest`` at 0x00ff, 0 and 0 until
+        the first egress beat
+======= ==================================================================
+
+``sym_tick`` is ignored while reset is asserted. A reset of this block alone
+clears the bitmaps, FIFOs, counters, sequence IDs, the symbol window and every
+register except the beam map. The sections held for the coming symbols and
+every message in flight are lost, and the sequence IDs restart at 0. The
+global and RU configuration return to their reset values, in which every RU is
+disabled (``window_length`` 0). The beam map keeps its contents but must be
+written after every reset, and until the first tick after the reset every
+C-plane message is dropped and counts ``window``.
+
+Two rules reach the neighbours:
+
+* The first ingress message after a reset is discarded through its
+  ``in_tlast`` beat and counts ``resync``, since the MAC may be in the middle
+  of a message. A DU that resets the block sends a message that it can afford
+  to lose first, such as a remote memory access read.
+* An egress message that a reset cuts short never gets ``eg_tlast``. The
+  RU-side switch must therefore discard a partial message of each
+  ``eg_tdest`` when this block's ``rst_n`` is asserted, so the top must give
+  the switch this block's reset.
+
+Scan
+----
+
+Every flop except the four of the reset synchronizer is an ``SDFH`` scan flop
+on one of eight chains. The twelve spare flops that the placement stage keeps
+for the ECO (two for each lane) are on no chain either. Chain *c* runs from
+``scan_in[c]`` to ``scan_out[c]`` through the flops of the *c*-th strip of the
+die from the west.
+
+========= ============ ===================================================
+Port      Width        Use
+========= ============ ===================================================
+scan_en   1            shift enable, and test enable of every clock gate
+scan_in   8            chain inputs, one for each chain
+scan_out  8            chain outputs, from the last flop of each chain
+========= ============ ===================================================
+
+=========== ====== ========== ==========================================
+Chains      Flops  Imbalance  Inversion
+=========== ====== ========== ==========================================
+0 to 7      1,471  0.00%      every chain inverts
+=========== ====== ========== ==========================================
+
+In the shift mode ``clk`` runs at 100 MHz (10 ns) with ``scan_en`` high, so
+every scan flop takes its scan input and every clock gate is open. ``scan_en``
+is the only test control. The block has no separate test mode pin, and with
+``scan_en`` low it is in functional operation. The shift simulation holds
+``rst_n`` high. ``SDFH`` has an inverted output only, and each flop's scan
+input is the previous flop's QN. Each flop therefore holds the complement of
+the one before it, and a chain of 1,471 flops delivers the complement of what
+entered it 1,471 shifts earlier. The pattern tool must model an inversion between
+every two cells of a chain.
+
+In run r4 the shift simulation passed 256 bits through every chain after
+1,471 shifts (the project's own scan check), and the sign-off command timed
+the shift mode with +5,458 ps of setup at SS and +4.5 ps of hold at FF.
+
+Estimates
+---------
+
+The SRAMs (12 ``fakeram_256x64``, one ``fakeram_256x128`` and two
+``fakeregfile_128x64``) have typical timing views only. Every corner reads
+the same view, with a 10% derate. These figures rest on it and are estimates:
+
+* Setup and hold on paths that start or end at an SRAM. The tightest setup
+  path is the FIFO read into the parser, from ``u_ingress.u_fifo_low`` to
+  ``u_parser.state_q[0]``, with +5.1 ps at SS, which is the block's worst
+  setup path. The tightest hold path ends at the write port of table 0 of
+  slice 2, from ``g_slice[2].u_lane.table_write_target[0]``, with +4.5 ps at
+  FF, which is the block's worst hold path (sign-off path reports of run r4).
+* The SRAM rows of the insertion delay table, through the clock pin
+  capacitance of the view.
+* Power and static drop, as above.
+
+The Liberty models of the block do not rest on the SRAM views, because every
+port is registered right behind its pin and no port path passes an SRAM.
+Neither do the register insertion delays or the pin and strap positions. The
+block's worst setup and hold paths of run r4 both touch an SRAM, so they are
+estimates.
+
+ECO design
+----------
+
+The ECO changes the section-end calculation in each lane, so that numPrbc = 0
+means the rest of the carrier from startPrbc (Interface document, numPrbc = 0
+after the ECO), and changes nothing at the ports. Its outline, pins, port
+budgets and macro placement are those of the frozen design. Its own figures
+will be added here from the ECO run. Until then every figure in this document
+is that of the frozen design in run r4.
