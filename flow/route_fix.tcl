@@ -93,6 +93,18 @@ proc open_input_count {} {
   return $count
 }
 
+# first index from start whose cell and net names are both unused
+# A database that this stage has repaired before, such as the ECO's start,
+# already holds the names of that repair.
+proc free_index {start cell_prefix net_prefix} {
+  set block [ord::get_db_block]
+  set index $start
+  while {[$block findInst $cell_prefix$index] ne "NULL" || [$block findNet $net_prefix$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 # sinks split in two across the longer side of their box
 proc split_sinks {sinks} {
   set ordered {}
@@ -233,6 +245,7 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
 
     set driver_inst [$driver getInst]
     set driver_master [[$driver_inst getMaster] getName]
+    set slew_index [free_index $slew_index slewbuf_fix_ slewnet_fix_]
     set buffer_name slewbuf_fix_$slew_index
     set buffer_net slewnet_fix_$slew_index
     if {[regexp {^BUF} $driver_master]} {
@@ -304,6 +317,7 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
 
     set groups [split_sinks $sinks]
 
+    set split_index [free_index $split_index clkbuf_fix_ clknet_fix_]
     set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_fix_$split_index]
     set copy_net [odb::dbNet_create $block clknet_fix_$split_index]
     $copy_net setSigType CLOCK
