@@ -4,6 +4,9 @@ source $flow_dir/settings.tcl
 set reports $::env(CPS_REPORTS)
 file mkdir $reports
 
+foreach lib $corner_liberty($setup_corner) {
+  read_liberty $lib
+}
 read_db $::env(CPS_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -230,7 +233,15 @@ dict for {name cell} $cells {
   lassign $lane_centre($lane) x y
   dict set spread $inst_name [list $x $y]
 }
-for {set pass 0} {$pass < 6} {incr pass} {
+# A cone input net also reaches frozen loads elsewhere, so only its driver
+# counts there.
+set input_nets [dict create]
+dict for {name net} $net_map {
+  if {[dict exists $sources $name]} {
+    dict set input_nets [$net getName] 1
+  }
+}
+for {set pass 0} {$pass < 10} {incr pass} {
   dict for {inst_name place} $spread {
     set inst [$block findInst $inst_name]
     set xs {}
@@ -238,7 +249,11 @@ for {set pass 0} {$pass < 6} {incr pass} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
-      foreach other [$net getITerms] {
+      set others [$net getITerms]
+      if {[dict exists $input_nets [$net getName]]} {
+        set others [lmap other $others {expr {[$other isOutputSignal] ? $other : [continue]}}]
+      }
+      foreach other $others {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
         if {[dict exists $spread [$other_inst getName]]} {
@@ -268,6 +283,31 @@ dict for {inst_name place} $spread {
   set inst [$block findInst $inst_name]
   $inst setLocation {*}$place
   $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# sizing and buffering of the new cones
+# The cones come from synthesis without wires or sizes, so they are repaired
+# on the placement estimate before routing, with every frozen cell untouched.
+# Cells that repair adds or sizes are legalized again, the rest stay locked.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+source $rc_script
+set_dont_use $dont_use
+set touched {}
+foreach inst $locked {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend touched $inst
+  }
+}
+estimate_parasitics -placement
+set setup_before [sta::worst_slack -max]
+repair_design
+repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+set setup_after [sta::worst_slack -max]
+foreach inst $touched {
+  $inst setDoNotTouch 0
 }
 detailed_placement
 foreach inst $locked {
@@ -321,10 +361,17 @@ set report [open $reports/patch.txt w]
 puts $report "changed registers       [llength $ends]"
 puts $report "cone cells              [dict size $cells]"
 puts $report "spare gates used        [llength $used_spares]"
-puts $report "cells added             [llength $new_insts]"
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $old_places [$inst getName]]} {
+    incr added
+  }
+}
+puts $report "cells added             $added"
 puts $report "cells removed           [llength $removed]"
 puts $report "frozen cells moved      [llength $moved]"
 puts $report "nets to route again     [dict size $dirty]"
+puts $report [format "setup at SS, placement  %.1f ps before repair, %.1f ps after" $setup_before $setup_after]
 puts $report ""
 puts $report "spare gates used: [lsort $used_spares]"
 puts $report "frozen cells moved: [lsort $moved]"

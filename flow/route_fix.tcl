@@ -339,6 +339,14 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
     incr split_index
   }
 
+  # A cell that repair sized up in place may overlap its locked neighbours,
+  # so resized cells are free to move in legalization.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_insts $name] && [lindex [dict get $old_insts $name] 2] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   check_placement -verbose
 
