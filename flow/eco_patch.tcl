@@ -90,10 +90,36 @@ dict for {name source} $sources {
   dict set net_map $name $net
 }
 
+# centre of each lane's changed registers
+set lane_registers [dict create]
+foreach end $ends {
+  set register [lindex $end 0]
+  if {![dict exists $frozen_insts $register]} {
+    error "changed register $register is not in the frozen design"
+  }
+  set lane -
+  regexp {g_slice\[(\d+)\]} $register -> lane
+  dict lappend lane_registers $lane [dict get $frozen_insts $register]
+}
+dict for {lane registers} $lane_registers {
+  set xs [lmap inst $registers {lindex [centre $inst] 0}]
+  set ys [lmap inst $registers {lindex [centre $inst] 1}]
+  set lane_centre($lane) [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
 # spare gates of each lane, by function
+# A spare serves only within reach of its lane's changed registers. Run e1
+# used spares 60 um from the cone, and their wires cost about 150 ps.
+set dbu [$block getDbUnitsPerMicron]
+set spare_reach [expr {20 * $dbu}]
 set spares [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_lane(\d+)_gate} [$inst getName] -> lane]} continue
+  if {![info exists lane_centre($lane)]} continue
+  lassign [centre $inst] x y
+  lassign $lane_centre($lane) lane_x lane_y
+  if {abs($x - $lane_x) + abs($y - $lane_y) > $spare_reach} continue
   regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} function
   dict lappend spares $lane,$function $inst
 }
@@ -144,7 +170,6 @@ dict for {name cell} $cells {
 
 # changed registers take the new cones
 set old_drivers {}
-set lane_registers [dict create]
 foreach end $ends {
   lassign $end register net_name
   if {![dict exists $frozen_insts $register]} {
@@ -160,9 +185,6 @@ foreach end $ends {
   }
   $d disconnect
   $d connect [dict get $net_map $net_name]
-  set lane -
-  regexp {g_slice\[(\d+)\]} $register -> lane
-  dict lappend lane_registers $lane $inst
 }
 
 # dead gates
@@ -219,13 +241,6 @@ while {[llength $work]} {
 # a few times over, to the mean place of the cells it connects to. The
 # detailed placer then puts it on the nearest free site, with every frozen
 # cell locked.
-set dbu [$block getDbUnitsPerMicron]
-dict for {lane registers} $lane_registers {
-  set xs [lmap inst $registers {lindex [centre $inst] 0}]
-  set ys [lmap inst $registers {lindex [centre $inst] 1}]
-  set lane_centre($lane) [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-}
 set spread [dict create]
 dict for {name cell} $cells {
   lassign $cell - lane - inst_name
