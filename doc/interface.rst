@@ -188,27 +188,27 @@ counters are exact only when read with ingress and egress idle.
 
 Global configuration (0x001):
 
-============= ====== ======= ================================================
-Field         Bits   Reset   Meaning
-============= ====== ======= ================================================
-du_eaxc_0     127:112 0x0000 DU eAxC ID of layer 0
-du_eaxc_1     111:96  0x0001 DU eAxC ID of layer 1
-carrier_prbs  89:80   273    PRBs of the carrier
-slots         68:64   1      slots per subframe
-============= ====== ======= ================================================
+============= ======= ======= ================================================
+Field         Bits    Reset   Meaning
+============= ======= ======= ================================================
+du_eaxc_0     127:112 0x0000  DU eAxC ID of layer 0
+du_eaxc_1     111:96  0x0001  DU eAxC ID of layer 1
+carrier_prbs  89:80   273     PRBs of the carrier
+slots         68:64   1       slots per subframe
+============= ======= ======= ================================================
 
 RU configuration (0x010 + r):
 
-============= ====== ======= ================================================
-Field         Bits   Reset   Meaning
-============= ====== ======= ================================================
-ru_eaxc_0     127:112 0      eAxC ID of the RU's layer 0 messages
-ru_eaxc_1     111:96  0      eAxC ID of the RU's layer 1 messages
-window_start  89:80   0      first carrier PRB of the RU's window
-window_length 71:64   0      PRBs in the window; 0 disables the RU, and a
-                             value above 128 acts as 128 but reads back
-                             as written
-============= ====== ======= ================================================
+============= ======= ======= ================================================
+Field         Bits    Reset   Meaning
+============= ======= ======= ================================================
+ru_eaxc_0     127:112 0       eAxC ID of the RU's layer 0 messages
+ru_eaxc_1     111:96  0       eAxC ID of the RU's layer 1 messages
+window_start  89:80   0       first carrier PRB of the RU's window
+window_length 71:64   0       PRBs in the window; 0 disables the RU, and a
+                              value above 128 acts as 128 but reads back
+                              as written
+============= ======= ======= ================================================
 
 Beam map row (0x100 + b): W[127-16r : 112-16r] is the entry of RU r, with the
 enable in its top bit and the RU's beam ID in the 15 bits below. The row holds
@@ -427,9 +427,13 @@ window of each RU as in Section processing.
 
 The carrier size is the one shadowed for the section's table parity, that
 is, the value of ``carrier_prbs`` when the parity opened for the section's
-symbol. A write of the global configuration word while the symbol is open
-changes neither the expansion nor the carrier clip of that symbol's sections,
-and takes effect from the next symbol opened.
+symbol (Admission). A parity opens when the first message of its symbol is
+admitted, never at a tick, and each parity has its own shadow. A write of the
+global configuration word that comes before that message in ingress order is
+in the shadow, and a later one is not (Remote memory access messages). A
+write while the symbol is open therefore changes neither the expansion nor
+the carrier clip of that symbol's sections, and takes effect from the next
+symbol opened.
 
 Each RU whose window the range reaches receives the clipped part, with
 startPrbc counted from window_start and numPrbc the number of clipped PRBs,
@@ -438,7 +442,7 @@ window of 128 PRBs is sent with numPrbc = 128. The clip is the same as for a
 section whose numPrbc runs exactly to the carrier end, and an expanded section
 is treated as such a section by every other rule: the beam map entry, the
 table index, ``replaced``, ``late`` and the order of the sections in a
-message. A section with ef = 1 still ends its message whatever its numPrbc.
+message.
 
 For example, with ``carrier_prbs`` = 273 a section with startPrbc = 150 and
 numPrbc = 0 covers carrier PRBs 150 to 272, and each RU receives:
@@ -455,12 +459,26 @@ RU   window_start window_length Carrier PRBs       Sent to the RU
 ==== ============ ============= ================== ===========================
 
 RU 2's window reaches past the carrier end and is clipped there, and RU 3's
-window ends before startPrbc.
+window ends before startPrbc. The table lists every RU, since the block has
+six lanes. With the same windows, a section with startPrbc = 0 and numPrbc = 0
+covers the whole carrier, and RU 1 receives startPrbc = 0 and numPrbc = 128.
+
+An RU whose window starts at or beyond ``carrier_prbs`` receives nothing from
+any section, because its window lies wholly outside the carrier. This holds
+for a section that runs past the carrier end as much as for a section with
+numPrbc = 0. With ``carrier_prbs`` = 1023, the largest value of the 10-bit
+field, and a window at start 1000 and length 128, a section with startPrbc =
+990 and numPrbc = 0 is sent to that RU with startPrbc = 0 and numPrbc = 23.
+With ``carrier_prbs`` = 0 no section writes anything.
 
 A section with numPrbc = 0 and startPrbc at or beyond the carrier end
 (startPrbc >= ``carrier_prbs``) covers no PRB. It is accepted, writes nothing
 for any RU and counts nothing, like any other section that lies wholly
 outside the carrier.
+
+A section with ef = 1 and numPrbc = 0 is not expanded. It is dropped with the
+rest of its message, like any section with ef = 1 (C-plane messages), and the
+sections before it in the message are kept.
 
 The ports, the message formats, the register map and reset values, the ID
 word, the symbol window and tick rules, the counters, the latency figures

@@ -25,12 +25,12 @@ eight lanes adds a 256x128 beam map SRAM. The planned size is about 50,000
 cells. Trial synthesis of the whole RTL (commit given in the README's run
 table) gave:
 
-======= ======== ============ ======= =================================
-LANES   Cells    Of them flops SRAMs  Cell area (um2, Liberty)
-======= ======== ============ ======= =================================
-8       81,904   13,479       19      9,891
-6       62,939   11,452       15      7,975
-======= ======== ============ ======= =================================
+======= ======== ============= ======= =================================
+LANES   Cells    Of them flops SRAMs   Cell area (um2, Liberty)
+======= ======== ============= ======= =================================
+8       81,904   13,479        19      9,891
+6       62,939   11,452        15      7,975
+======= ======== ============= ======= =================================
 
 Each lane costs about 9,500 cells, so no allowed lane count reaches 50,000,
 and six lanes come nearest. The block is therefore built with ``LANES`` = 6:
@@ -201,8 +201,8 @@ budgets take their reference register from the clock arrivals timed when the
 constraints are read, so the order matters: read before the parasitics, the
 reference is chosen from arrivals without wires and port paths read up to
 4.7 ps off. With several corners in one session, one reference register is
-chosen for all of them, which reads port paths up to 2 ps pessimistic at SS
-against one corner a session. The final stage therefore times each corner in
+chosen for all of them, which read port paths 1.9 ps pessimistic at SS
+against one corner a session on run r3's database. The final stage therefore times each corner in
 a session of its own, in the sign-off order, and its figures equal the
 sign-off command's on the same database (run r4 record). The repair stages
 keep all corners in one session, so their setup and hold margins of 5 ps
@@ -378,6 +378,14 @@ the Interface document (numPrbc = 0 after the ECO). The frozen design keeps
 its own behaviour, in which numPrbc = 0 is an empty section, and make still
 rebuilds it exactly from the frozen RTL.
 
+The change is verified in three ways. The testbench patch (``eco/tb.patch``)
+runs the ECO bench on the patched RTL, with the new ``full_carrier`` run and
+the changed ``drops`` run (ECO bench). The ECO has its own sign-off
+configuration, ``signoff/cps_eco.toml``, with the limits of the frozen design
+and a ``[frozen]`` table that holds the outline, the pins and the macro
+placement to the frozen database. Its equivalence check proves the final
+netlist of the ECO equal to the netlist resynthesized from the patched RTL.
+
 Rules settled for the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -386,24 +394,46 @@ Question                                  Rule
 ========================================= =====================================================
 startPrbc above 0                         the range is [startPrbc, carrier_prbs), the rest of the
                                           carrier. startPrbc is never ignored
-carrier size used by a lane               the one shadowed for the section's table parity, as for
-                                          the carrier clip
-expanded range wider than a window        clipped like any section, and the RU receives numPrbc
-                                          1 to 128, never 0
+carrier size used by a lane               the lane's ``carrier_prbs`` register, loaded at the
+                                          broadcast capture from ``shadow_carrier`` of the
+                                          section's table parity, as for the carrier clip
+expanded range wider than a window        clipped like any section to the window, whose length is
+                                          capped at 128 (Interface, Section processing), so the
+                                          RU receives numPrbc 1 to 128 and never 0
 startPrbc at or beyond the carrier end    empty: nothing is written for any RU and nothing counts
-ef = 1 together with numPrbc = 0          ef decides first, and the message ends there
+window_start at or beyond the carrier end the RU receives nothing from any section, whatever its
+                                          numPrbc
+ef = 1 together with numPrbc = 0          the section is dropped with the rest of its message,
+                                          like any section with ef = 1 (Interface, C-plane
+                                          messages), and is never expanded. The sections before
+                                          it in the message are kept
 ========================================= =====================================================
 
-startPrbc is kept rather than read as 0, so a DU that means the whole carrier
-sends startPrbc = 0. The range ends at the carrier end because that is the
-only end that a lane can take from its own inputs. A whole carrier's width
-counted from startPrbc would reach past the carrier and be clipped back to the
-same range, so that reading gives the same result. The shadowed size is used
-because the frozen lane already selects it by the section's parity, and a
-carrier write inside a symbol must not change the PRBs of sections already
-admitted to it (Design review, finding R4). An RU never receives numPrbc = 0,
-because each RU sees only its own window and the block cannot know what 0
-means on the RU side. A count of 128 fits the 8-bit field.
+startPrbc is kept because the lane keeps it for every other section. A DU
+that means the whole carrier therefore sends startPrbc = 0, and the
+requirements give no other reading of a section with numPrbc = 0. The range
+ends at the carrier end because that is the only end that a lane can take
+from its own inputs. A whole carrier's width counted from startPrbc would
+reach past the carrier and be clipped back to the same range, so that reading
+gives the same result. The shadowed size is used so that every section of one
+symbol is expanded and clipped with one carrier size, as the windows already
+are (Design review, finding R4). An RU never receives numPrbc = 0, because
+each RU sees only its own window and the block cannot know what 0 means on
+the RU side. A count of 128 fits the 8-bit field.
+
+Each table parity has its own shadow of the carrier size and of all six
+windows, so the two open symbols (next1 and next2) can hold different values.
+A shadow is loaded when its parity opens, which is when the first message of
+the parity's symbol is admitted (Interface, Admission). A tick closes or
+clears a parity and never opens one, so it loads no shadow. Configuration
+writes and admissions are carried out in ingress order (Interface, Remote
+memory access messages), so a write in a message ahead of the opening message
+is in the shadow, and a later write is not. The RTL keeps that order with
+edges to spare. ``cps_config`` writes the global word at the edge at which it
+takes the request and an RU word one edge later. The parser raises
+``admit_request`` for the next header one edge after the take at the
+earliest, and ``cps_symbol_timer`` loads the shadow two edges after that, so
+a write and a shadow load never fall on the same edge.
 
 The ports, the outline, the pin positions, the port budgets, the macro
 placement, the register map, both latency budgets, the throughput and every
@@ -413,14 +443,51 @@ the ECO as well.
 Lane change
 ~~~~~~~~~~~
 
-The frozen lane computes the end of a section's range, startPrbc + numPrbc,
-between the broadcast capture and the first clip register, and the carrier
-clip (``carrier_end``), the carrier test (``carrier_live``) and the window
-test (``window_reached``) all read that end. The ECO replaces the end with
-the captured carrier size when numPrbc is 0. The three terms that read it
-then follow with no change of their own: the clip keeps the carrier end,
+The lane captures a section from the broadcast, and at the same edge loads
+its ``window`` and ``carrier_prbs`` registers from ``shadow_window`` and
+``shadow_carrier`` of the section's table parity. Between that capture and the
+first clip register it computes the section end, startPrbc + numPrbc, as an
+11-bit sum, and the terms below, with window_end = window_start + length
+(length capped at 128).
+
+==================== ===========================================================
+Term                 Frozen RTL
+==================== ===========================================================
+``carrier_end``      the lesser of the section end and carrier_prbs
+``carrier_live``     section end > startPrbc, and carrier_prbs > startPrbc
+``window_live``      length != 0, and window_end > startPrbc
+``window_reached``   section end > window_start, and carrier_prbs > window_start
+==================== ===========================================================
+
+An RU's entry is written only when ``carrier_live``, ``window_live`` and
+``window_reached`` all hold and the beam map entry of the RU is enabled. The
+first PRB is then below both ``carrier_end`` and window_end, so the count is 1
+to 128. The ECO changes only the section end that these terms read, which
+becomes carrier_prbs when numPrbc is 0. The terms themselves do not change.
+For a section with numPrbc = 0, ``carrier_end`` is carrier_prbs,
 ``carrier_live`` reduces to startPrbc < carrier_prbs and ``window_reached`` to
 window_start < carrier_prbs.
+
+The second half of ``window_reached`` holds for every section, so a window
+that starts at or beyond the carrier end is never reached. With a carrier of
+106 PRBs and RU 2's window at [200, 328), a section at startPrbc 50 with
+numPrbc 200 ends at 250, beyond the window start, but 106 > 200 fails, so
+RU 2 receives nothing. The same section with numPrbc 0 ends at 106, and both
+halves fail. With a carrier of 273 PRBs and a window at [273, 401), a section
+at startPrbc 260 ends at 280 with numPrbc 20 and at 273 with numPrbc 0, and
+273 > 273 fails in both cases.
+
+``carrier_prbs`` is 10 bits wide (bits 89:80 of the global configuration
+word), so the largest carrier is 1023 PRBs. It enters the 11-bit section end
+zero-extended, like startPrbc. The section end is at most 1023 + 255 = 1278
+and window_end at most 1023 + 128 = 1151, so no term wraps. With
+carrier_prbs = 0, ``carrier_live`` fails for every section and nothing is
+written.
+
+An expanded section is one section in each lane, like any other, and writes
+at most one entry in each RU's table. The all-overlap rate of LANES / 2
+cycles a section and the bound of 780 egress beats a symbol (Throughput) are
+therefore unchanged.
 
 The zero test of numPrbc runs beside the 11-bit adder, so the change adds one
 2:1 multiplexer level to the section end in the same stage. No register is
@@ -478,7 +545,14 @@ section across the carrier end, the largest carrier that ``carrier_prbs``
 holds (1023 PRBs) with windows that end at it, reach past it and start on its
 last PRB or at its end, a carrier and window write while a symbol is open, a
 full symbol of sections at one a cycle, random back-pressure, and egress held
-low during a walk while the next symbol is written.
+low during a walk while the next symbol is written. It then works the reach
+cases of the Lane change with both parities open at once, one with carrier
+106 and one with carrier 273, each as an ordinary section in layer 0 and as a
+section with numPrbc = 0 at the same start in layer 1. In the same symbols a
+section with numPrbc = 0 and ef = 1 follows a kept section and must write
+nothing. Last come carrier_prbs = 0, which takes nothing, and carrier_prbs =
+1023 written before its symbol opens, with a window at [1000, 1128) that
+receives startPrbc 0 and numPrbc 23 from a section at startPrbc 990.
 
 The ECO bench run of the sign-off command (design, bench, coverage and
 mutants on the patched copy) passes every run and gives:
@@ -499,8 +573,23 @@ the switch defined, the frozen bench fails against the frozen RTL in the two
 and passes the other nine. The ECO bench fails against the frozen RTL in
 ``random``, ``drops`` and ``full_carrier``, the first mismatch of
 ``full_carrier`` being RU 2's section from the example (expected startPrbc 0,
-numPrbc 73). A mutant placed by hand in the changed lines, which holds bit 0
-of the carrier size at 0 in the section end, fails ``full_carrier`` and
-``random`` (in ``full_carrier``, RU 2 receives numPrbc = 72 where 73 is due).
+numPrbc 73).
+
+The bench loses step with the design at its first mismatch, so the reach
+cases and the carrier sizes 0 and 1023 were also run alone against the
+frozen RTL, from a copy of the bench that skips the earlier parts of
+``full_carrier``. The ordinary sections of the reach cases pass there. The
+sections with numPrbc = 0 fail. At carriers 106 and 273 their three layer 1
+messages (RU 0, RU 1 and RU 2) never come, and the run ends on its cycle
+limit. At carrier 1023, RU 4 and RU 5 send their layer 1 message where the
+layer 0 message is due. Carrier 0 writes nothing in either design, so it
+cannot fail there.
+
+A mutant placed by hand in the changed lines, which holds bit 0 of the
+carrier size at 0 in the section end, fails ``full_carrier`` and ``random``
+(in ``full_carrier``, RU 2 receives numPrbc = 72 where 73 is due). A second
+one, which lets a section with ef = 1 through the parser when its numPrbc is
+0, fails ``full_carrier`` with a message to RU 0 that is not expected
+(startPrbc 0, numPrbc 128).
 Gate-level runs of the ECO bench belong to the ECO's full sign-off run and
 were not part of this one.

@@ -32,7 +32,7 @@
  
      // late: the tick right behind the beat, then a message for the ticked symbol
      sections = '{make_section(14, 40, 30, 0), make_section(15, 90, 20, 1)};
-@@ -1472,6 +1474,201 @@
+@@ -1472,6 +1474,268 @@
      end
    endtask
  
@@ -88,6 +88,8 @@
 +    int top_start[6] = '{895, 960, 0, 1000, 1022, 1023};
 +    int top_length[6] = '{128, 128, 128, 40, 5, 10};
 +    int sent_by_hand[6] = '{3, 2, 4, 1, 2, 2};
++    int reach_start[6] = '{0, 100, 200, 273, 1000, 960};
++    int reach_length[6] = '{128, 128, 128, 128, 128, 128};
 +    cycle_limit = 8000;
 +    setup_reset();
 +    write_global(273, 2);
@@ -229,12 +231,77 @@
 +    wait_cycles(12);
 +    send_tick(symbol);
 +    check_counters();
++
++    // windows that start at or past the carrier end get nothing, from an ordinary section
++    // (layer 0) or one of numPrbc = 0 at the same start (layer 1). Both parities are open at
++    // once, the first with carrier 106 and the second with carrier 273
++    write_global(106, 2);
++    write_windows(reach_start, reach_length);
++    symbol = symbol_after(base, 8);
++    send_cplane(symbol, 0, '{make_section(220, 50, 200, 0)}, 8'h81);
++    write_global(273, 2);
++    wait_responses();
++    send_cplane(symbol_after(base, 9), 0, '{make_section(222, 260, 20, 2)}, 8'h91);
++    send_cplane(symbol, 1, '{make_section(221, 50, 0, 1)}, 8'h82);
++
++    // ef = 1 on a section of numPrbc = 0 drops it and the rest of the message, and the
++    // section before it stays
++    sections = '{make_section(223, 260, 0, 3), make_section(224, 0, 0, 0, 1'b1),
++                 make_section(225, 100, 0, 1)};
++    send_cplane(symbol_after(base, 9), 1, sections, 8'h92);
++    wait_cycles(12);
++    for (int l = 0; l < 2; l++) begin
++      expect_table(0, symbol, l, '{50, 56});
++      expect_table(1, symbol, l, '{0, 6});
++      for (int r = 2; r < model.lanes; r++) begin
++        expect_empty(r, symbol, l);
++      end
++      for (int r = 0; r < model.lanes; r++) begin
++        if (r == 2) begin
++          expect_table(r, symbol_after(base, 9), l, '{60, 13});
++        end else begin
++          expect_empty(r, symbol_after(base, 9), l);
++        end
++      end
++    end
++    send_tick(symbol);
++    wait_cycles(20);
++    send_tick(symbol_after(base, 9));
++    check_counters();
++    expect_global(COUNT_FORMAT, 1);
++
++    // carrier_prbs at 0 takes nothing, and at 1023 a window at 1000 gets PRBs 1000 to 1022
++    write_global(0, 2);
++    wait_responses();
++    symbol = symbol_after(base, 10);
++    sections = '{make_section(230, 0, 0, 0), make_section(231, 0, 20, 1)};
++    send_cplane(symbol, 0, sections, 8'ha1);
++    send_cplane(symbol, 1, '{make_section(232, 990, 0, 2)}, 8'ha2);
++    write_global(1023, 2);
++    wait_responses();
++    send_cplane(symbol_after(base, 11), 0, '{make_section(233, 990, 0, 3)}, 8'hb1);
++    send_cplane(symbol_after(base, 11), 1, '{make_section(234, 990, 255, 0)}, 8'hb2);
++    wait_cycles(12);
++    for (int l = 0; l < 2; l++) begin
++      for (int r = 0; r < model.lanes; r++) begin
++        expect_empty(r, symbol, l);
++      end
++      for (int r = 0; r < 4; r++) begin
++        expect_empty(r, symbol_after(base, 11), l);
++      end
++      expect_table(4, symbol_after(base, 11), l, '{0, 23});
++      expect_table(5, symbol_after(base, 11), l, '{30, 33});
++    end
++    send_tick(symbol);
++    wait_cycles(20);
++    send_tick(symbol_after(base, 11));
++    check_counters();
 +  endtask
 +
    // random traffic
  
    function automatic logic [15:0] random_symbol();
-@@ -1720,6 +1917,7 @@
+@@ -1720,6 +1984,7 @@
        "skipped_tick": test_skipped_tick();
        "rewrite": test_rewrite();
        "drops": test_drops();
