@@ -138,3 +138,100 @@ Second review
      - startPrbc on egress counts from the start of the RU's window, with a
        worked example in the interface specification.
      - ``random`` and ``drops``, against the reference model
+
+ECO review
+----------
+
+The numPrbc = 0 change was reviewed from the requirements and the ECO
+sections of the plan and the interface specification alone. The reviewer did
+not see the RTL, so two findings (E1, E2) were faults of the text, which read
+as if one term decided whether an RU is reached. Runs are of the ECO's bench
+(``signoff/cps_eco.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Carrier shrunk to 106 with RU 2's window at [200, 328), and a section
+       of startPrbc 50 and numPrbc 200, read as reaching the window, so the
+       RU would get a wrapped count. Likewise a window at [273, 401) with a
+       carrier of 273.
+     - high
+     - The text gives the whole reach rule of the frozen lane: a window that
+       starts at or beyond the carrier end is never reached.
+     - ``full_carrier``, both cases as ordinary and as numPrbc = 0 sections
+   * - E2
+     - The lane change named only the window test, so the reach of an
+       expanded section was ambiguous.
+     - medium
+     - The lane's live condition is written out in full, and the ECO changes
+       only the section end that its terms read.
+     - ``full_carrier``
+   * - E3
+     - A DU meaning the whole carrier with startPrbc 150 would get the rest
+       of the carrier only.
+     - medium
+     - Rule kept: the range is [startPrbc, carrier end), and the reason is
+       stated. No document gives another reading.
+     - ``full_carrier``, the worked example at startPrbc 150
+   * - E4
+     - numPrbc = 0 with ef = 1 could be read as expanded and written.
+     - medium
+     - Such a section is dropped with the rest of its message and never
+       expanded.
+     - ``full_carrier``, with a hand mutant that lets it through caught
+   * - E5
+     - The width of the carrier size was not given, so a large value could
+       wrap in the 11-bit section end.
+     - medium
+     - 10 bits, at most 1023, zero-extended, so nothing wraps. A carrier of 0
+       writes nothing.
+     - ``full_carrier``, carrier sizes 0 and 1023
+   * - E6
+     - The order of a configuration write against the opening of a parity,
+       and whether windows are held per parity, were not stated.
+     - medium
+     - Both cite the frozen admission rules. A write and a shadow load never
+       fall on one edge.
+     - ``full_carrier``, a carrier write inside an open symbol
+   * - E7
+     - The ECO section named no verification.
+     - medium
+     - It lists the bench patch, the ECO's sign-off configuration with its
+       frozen table, and equivalence with the resynthesized netlist.
+     - ECO sign-off run
+   * - E8
+     - Spare cells and the cells the change needs were not sized.
+     - medium
+     - The plan gives the measured cone size and the spare rule, and the
+       run record the cells added.
+     - ECO run records
+   * - E9
+     - "Captured carrier size" could be read as the live register.
+     - low
+     - The signal is named: the lane's ``carrier_prbs``, loaded from the
+       shadow of the section's parity.
+     - ``full_carrier``
+   * - E10
+     - The reason given for the shadowed size did not hold as worded.
+     - low
+     - Reworded: every section of one symbol uses one carrier size.
+     - none needed
+   * - E11
+     - The example showed no window filled to 128 PRBs.
+     - low
+     - A second example gives RU 1 numPrbc 128 for a section at PRB 0.
+     - ``full_carrier``
+   * - E12
+     - The cap on the window length and the rate of expanded sections were
+       not stated.
+     - low
+     - The text cites the 128 cap, and an expanded section is one section
+       for each lane, so the rate and the per-symbol bound hold.
+     - ``workload`` (3.0514 cycles a section)

@@ -77,10 +77,13 @@ of OpenROAD-flow-scripts found at `$FLOW_HOME/platforms/asap7`
 
     make test
 
-runs the testbench, coverage and mutants through `signoff`, synthesis, the
-floorplan, power-grid and placement stages, the early sign-off run of the
-constraints on the placed database, and the floorplan and scan check. It ends
-with a line `N passed, N failed` and fails on any failure. `.ci/run` calls it.
+runs the testbench, coverage and mutants through `signoff`, the ECO's
+testbench on its patched sources, synthesis, the floorplan, power-grid and
+placement stages, the early sign-off run of the constraints on the placed
+database, and the floorplan and scan check. It ends with a line
+`N passed, N failed` and fails on any failure. `.ci/run` calls it. The ECO's
+coverage and mutants are left to `make signoff`, because they would take CI
+past its 20 minutes.
 
 ## Build
 
@@ -88,12 +91,30 @@ with a line `N passed, N failed` and fails on any failure. `.ci/run` calls it.
 |---|---|
 | `make synth` | `build/cps/synth/cps.v` |
 | `make floorplan`, `power`, `place` | `build/cps/<stage>/cps.odb` |
-| `make cts`, `route`, `fix`, `final` | clock tree, routing, hold, slew and clock repair on the extracted routes, final database and GDS |
-| `make views` | LEF, Liberty, netlist, SPEF and SDC for hand-off |
-| `make signoff` | the full sign-off run and the project's own checks |
+| `make cts`, `route`, `fix`, `final` | clock tree, routing, slew, setup, hold and clock repair on the extracted routes, final database and GDS |
+| `make views` | hand-off views of the frozen design in `build/cps/views/` |
+| `make eco-src`, `eco-synth` | the RTL and testbench with `eco/*.patch` applied in `build/cps_eco/src/`, and their synthesis |
+| `make eco-cones`, `eco-patch`, `eco-route`, `eco-fix`, `eco-final` | the ECO on the frozen final database, one checkpoint a stage in `build/cps_eco/<stage>/` |
+| `make eco-views` | hand-off views of the ECO design in `build/cps_eco/views/` |
+| `make eco-frozen-table` | rewrites `signoff/cps_eco.frozen.toml` from both final layouts |
+| `make signoff` | both designs to their views, the sign-off command and the project's own checks on each |
 
 Each stage reads the previous stage's database and is redone only when the
 content of its inputs changes. `THREADS` (default 4) pins the thread count.
+
+The hand-off views of each design, in `build/cps/views/` and
+`build/cps_eco/views/`:
+
+| File | View |
+|---|---|
+| `cps.gds` | layout |
+| `cps.v` | netlist with the scan chains, without physical cells |
+| `cps.lef` | abstract |
+| `cps_SS.lib`, `cps_TT.lib`, `cps_FF.lib` | timing models, each written in a session of its own from the functional constraints without driving cells |
+| `cps_SS.spef`, `cps_TT.spef`, `cps_FF.spef` | parasitics |
+| `cps_func.sdc`, `cps_shift.sdc` | constraints of each mode, as read after the clock tree |
+
+`doc/integration.rst` tells chip integration how to use them.
 
 ## Contents
 
@@ -104,8 +125,9 @@ content of its inputs changes. `THREADS` (default 4) pins the thread count.
 | `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | `func` and `shift` mode SDC |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks: scan shift, four-state reset, SLVT share, idle power, clock tree, utilization, floorplan |
+| `scripts/` | the project's own checks (scan shift, four-state reset, SLVT share, idle power, clock tree, utilization, floorplan), the hold-buffer breakdown, the pin map and the ECO's frozen table |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, units and design review |
+| `eco/` | the numPrbc = 0 ECO: RTL and testbench patches, the ECO's design file and its changed registers |
+| `doc/` | specification (`plan.rst`), interface, units, design review and integration notes |
 | `runs/` | run table and records |
 | `tests/` | inputs that the project's checks are shown to fail on |
