@@ -593,3 +593,59 @@ one, which lets a section with ef = 1 through the parser when its numPrbc is
 (startPrbc 0, numPrbc 128).
 Gate-level runs of the ECO bench belong to the ECO's full sign-off run and
 were not part of this one.
+
+ECO implementation
+~~~~~~~~~~~~~~~~~~
+
+The ECO is a chain of stages on the frozen final database, each with its
+own script and checkpoint under ``build/cps_eco/``:
+
+============ ========================== ============================================
+Stage        Script                     Result
+============ ========================== ============================================
+src          ``mk/eco_flow.mk``,        the RTL and the bench with ``eco/rtl.patch``
+             ``mk/eco.mk``              and ``eco/tb.patch`` applied, and the ECO's
+                                        design file
+synth        ``flow/synth.tcl``         the resynthesized netlist, with the frozen
+                                        settings
+cones        ``flow/eco_cones.tcl``     the fan-in cone of each changed register,
+                                        back to register outputs and ports
+patch        ``flow/eco_patch.tcl``     the cones copied into the frozen database,
+                                        dead gates removed, new cells placed and
+                                        repaired
+route        ``flow/eco_route.tcl``     incremental global and detailed routing of
+                                        the changed nets
+extract, fix ``flow/extract.tcl``,      extraction and the routed repair, as for the
+             ``flow/route_fix.tcl``     frozen design
+final, views ``flow/final.tcl``,        final database, GDS, parasitics and
+             ``flow/views.tcl``         hand-off views
+============ ========================== ============================================
+
+No tool computes a functional patch, so ``eco/changed_registers`` names the
+registers that read the section end: the eleven bits of ``clip_end`` and
+``clip_live`` of each lane, 72 in all. Equivalence of the final netlist with
+the resynthesized one, in sign-off, proves that no other register changed.
+Register names are the same in both netlists, while gate and net names are
+not, so each cone is copied cell by cell, its inputs taken from the frozen
+nets of the same registers' outputs.
+
+In the resynthesized netlist the 72 cones hold 1,392 cells, about 232 for
+each lane, because each takes in the section adder and both comparisons. The
+old fan-in gates that drive nothing once the cones are in, 927 cells, are
+removed. A cone cell uses a spare gate of its lane where one of the same
+function lies within 20 um of the lane's changed registers, with its vt
+swapped where needed, and is a new cell otherwise. Each new cell starts at
+the centre of its lane's changed registers and is moved ten times to the
+mean place of the cells that it connects to, counting only the driver of a
+cone input net, whose other loads lie elsewhere. It is then legalized with
+every frozen cell locked, and the cones are sized and buffered on the
+placement estimate with every frozen cell dont_touch. No register is added
+or removed, so the scan chains stay whole and balanced, and no macro or pin
+is touched.
+
+The ECO's own goals follow from these figures. Cells added are the cones,
+less the spares used, plus the buffers of the repairs: a ceiling of 1,800
+allows for 1,392 cone cells and 400 repair buffers. Nets routed again are the
+nets of the new cells and of the changed registers, 1,833 at the patch, plus
+the nets that the router moves to make room: a ceiling of 4,000 allows about
+as many moved neighbours again.
