@@ -60,3 +60,11 @@ what = "constant_output"
 names = ["eg_tkeep[0]", "eg_tkeep[1]", "eg_tkeep[2]", "eg_tkeep[3]", "eg_tkeep[4]", "eg_tkeep[5]", "eg_tkeep[6]", "eg_tkeep[7]"]
 reason = "every egress beat carries at least the low section, so the low half of tkeep is always set"
 
+# the ECO's own goals, derived in the plan (ECO implementation)
+[[goal]]
+figure = "cells_added"
+max = 1800
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
