@@ -375,7 +375,10 @@ ECO design
 
 The ECO changes the section-end calculation in each lane, so that numPrbc = 0
 means the rest of the carrier from startPrbc (Interface document, numPrbc = 0
-after the ECO), and changes nothing at the ports. Its outline, pins, port
-budgets and macro placement are those of the frozen design. Its own figures
-will be added here from the ECO run. Until then every figure in this document
-is that of the frozen design in run r4.
+after the ECO), and changes nothing at the ports. Its outline, pins, supply
+straps, port budgets and macro placement are those of the frozen design, so
+the pin and strap tables above hold for it. Inside, it replaces 927 gates of
+the six lanes' clip logic with 1,392 new ones and adds five repair buffers
+(run e2). Its final stage gave SS setup +5.5 ps, FF hold +5.4 ps and TT hold
++15.1 ps (run e2), against +5.1, +4.5 and +15.6 ps for the frozen design.
+Its views land in ``build/cps_eco/views/`` under the same names.

@@ -32,6 +32,10 @@ r4a   dd507d7     sign-off,        +7.9     0.0          +1.7     0          0  
       routes                                                                       undriven
 r4    b00d0cb     sign-off         +5.1     0.0          +4.5     0          0     9,428 placed, 64,190
                                                                                    cells
+e1    a39197f     routed repair,   -549.1   -29,473      n/a      0          0     ECO: 1,337 cells
+      on r4       failed                                                           added, 927 removed
+e2    8393cbb     routed repair    n/a      n/a          n/a      0          0     ECO: 1,392 cells
+      on r4                                                                        added, 927 removed
 ===== =========== ================ ======== ============ ======== ========== ===== ==================
 
 .. toctree::
@@ -44,3 +48,5 @@ r4    b00d0cb     sign-off         +5.1     0.0          +4.5     0          0  
    r3_clean_checkout
    r4a_split_nets
    r4_closure
+   e1_eco_first
+   e2_eco

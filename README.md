@@ -16,7 +16,12 @@ commit b00d0cb and gave `SIGNOFF PASS cps: 28 passed` with the pending list
 empty, and all six of the project's own checks passed on it
 (`runs/r4_closure.rst`). Its routed database is the start of the numPrbc = 0
 ECO, which is built by `make eco-final` and signed off with
-`signoff/cps_eco.toml`.
+`signoff/cps_eco.toml`. The ECO is **not signed off yet**: its run e2
+patched, placed and routed the new cones on r4's database with no setup
+violation in the routed repair stage (`runs/e2_eco.rst`), but its sign-off
+run and own checks have not finished, and release 1.0 has not been built.
+The ECO's bench passes (`make bench-eco`, and coverage and mutants in its
+sign-off configuration).
 
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
