@@ -73,7 +73,40 @@ hold, FF, final stage      +4.5 ps          +5.4 ps
 hold, TT, final stage      +15.6 ps         +15.1 ps
 worst slew                 255.4 ps (FF)    260.6 ps (SS)
 cells added                                 1,397 (1,392 cone, 4 hold, 1 split)
-cells removed                               927 gates, and 6,623 fill put back
+cells removed                               927 gates (fill put back aside)
 frozen cells moved                          0
 nets routed again                           1,833 at the patch, 10 in the repair
 ========================== ================ ================
+
+Sign-off
+--------
+
+``signoff run signoff/cps_eco.toml -j 8 --record`` on e2's final database,
+with the frozen table written from both final layouts by
+``scripts/eco_frozen_table``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cps_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       5 of 5 items passed
+         note: placement: frozen.except allows 927 changes
+   PASS  equiv        6 of 6 items passed
+   cells_added 1397  cells_removed 927  cells_resized 0  cells_moved 0  nets_rerouted 2931
+   setup slack func SS +5.5 ps, hold slack func FF +5.4 ps, shift setup SS +5,459 ps
+   drop VDD 1.65%, VSS 1.73%, power 110.5 mW at TT, 64,660 cells, 56.4% utilization
+
+A first sign-off run failed only the frozen check, because the table then
+listed the fill under one pattern and sign-off's placement check leaves fill
+out (``frozen.except names that match no change: FILLER_*``). The generator
+was changed to leave fill out, and the run above is the second. The own
+checks on the ECO database, with the ECO's bench for the idle power, passed
+all six: scan 8 x 1,471 flops, four-state reset, SLVT 0.21%, idle power
+7.90%, clock insertion 332 to 398 ps at SS, utilization 56.45%.
+
+Not run
+-------
+
+The ECO's stages ran by hand, not through make, and release 1.0 (a clean
+checkout rebuilding both designs) has not been run, so neither the frozen
+rebuild with the later routed repair script nor the ECO's make chain from a
+clean build has been shown to give these databases.

@@ -34,8 +34,8 @@ r4    b00d0cb     sign-off         +5.1     0.0          +4.5     0          0  
                                                                                    cells
 e1    a39197f     routed repair,   -549.1   -29,473      n/a      0          0     ECO: 1,337 cells
       on r4       failed                                                           added, 927 removed
-e2    8393cbb     routed repair    n/a      n/a          n/a      0          0     ECO: 1,392 cells
-      on r4                                                                        added, 927 removed
+e2    8393cbb     sign-off         +5.5     0.0          +5.4     0          0     9,473 placed, 64,660
+      on r4                                                                        cells, 1,397 added
 ===== =========== ================ ======== ============ ======== ========== ===== ==================
 
 .. toctree::

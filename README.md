@@ -16,12 +16,12 @@ commit b00d0cb and gave `SIGNOFF PASS cps: 28 passed` with the pending list
 empty, and all six of the project's own checks passed on it
 (`runs/r4_closure.rst`). Its routed database is the start of the numPrbc = 0
 ECO, which is built by `make eco-final` and signed off with
-`signoff/cps_eco.toml`. The ECO is **not signed off yet**: its run e2
-patched, placed and routed the new cones on r4's database with no setup
-violation in the routed repair stage (`runs/e2_eco.rst`), but its sign-off
-run and own checks have not finished, and release 1.0 has not been built.
-The ECO's bench passes (`make bench-eco`, and coverage and mutants in its
-sign-off configuration).
+`signoff/cps_eco.toml`. The ECO design is **signed off** too: its run e2
+gave `SIGNOFF PASS cps_eco: 29 passed` with the frozen check and the ECO's
+goals included, and all six own checks passed on its database
+(`runs/e2_eco.rst`). Its stages were run by hand with the make recipes'
+commands on r4's build, and release 1.0, one clean-checkout `make signoff`
+of both designs, has not been run yet.
 
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
@@ -31,26 +31,28 @@ from a report, a review or a failing test, and goes in as an ECO.
 
 ## Targets
 
-Figures of the frozen design are from run r4 (sign-off command and own
-checks on the same database).
+Figures are from run r4 for the frozen design and run e2 for the ECO
+(sign-off command and own checks on the same databases).
 
-| Target | Specification | Measured, frozen design | Run |
+| Target | Specification | Frozen design, r4 | ECO design, e2 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +5.1 ps, extracted parasitics | r4 |
-| hold at FF | uncertainty 8 ps | +4.5 ps | r4 |
-| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | r4, bench |
-| section accepted to table write | 10 edges | 9 edges by design, checked by the ``admission`` run | r4, bench |
-| tick to first egress beat | 9 edges | 7 edges by design, checked by the ``admission`` run | r4, bench |
-| cells | about 50,000 | 58,388 synthesized, 64,190 placed with tree, repair and hold buffers | r4 |
-| SLVT share | at most 32% of cells | 0.21% | r4, own check |
-| idle standard-cell power | at most 15% of full load | 7.90% (2.289 mW idle, 28.978 mW workload, TT with extracted parasitics) | r4, own check |
-| static IR drop | at most 2% per rail | VDD 1.65%, VSS 1.73% | r4 |
-| die area | at most 37,183 um2, 2:1 at 54% starting utilization | 272.70 x 136.35 um (37,182.6 um2), 53.9% at the start, 56.3% routed | r4 |
-| scan | eight chains within 5% | eight chains of 1,471 flops, shift simulation passes | r4, own check |
-| clock tree | clock pin slew at TT at most 60 ps | 34.3 ps; register insertion 331 to 399 ps at SS, skew 68 ps | r4, own check |
-| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 255.4 ps against 320 ps at FF | r4 |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | r4 |
-| mutants, coverage | signoff's bars | 29 of 30 and 19 of 20 control mutants caught; 99.76% of lines, 99.13% of branches | r4 |
+| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +5.1 ps | +5.5 ps |
+| hold at FF | uncertainty 8 ps | +4.5 ps | +5.4 ps |
+| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | 3.0514 |
+| section accepted to table write | 10 edges | 9 edges, checked by the ``admission`` run | same |
+| tick to first egress beat | 9 edges | 7 edges, checked by the ``admission`` run | same |
+| cells | about 50,000 | 58,388 synthesized, 64,190 placed | 58,350 synthesized, 64,660 placed |
+| SLVT share | at most 32% of cells | 0.21% | 0.21% |
+| idle standard-cell power | at most 15% of full load | 7.90% (2.289 of 28.978 mW at TT) | 7.90% (2.290 of 28.989 mW) |
+| static IR drop | at most 2% per rail | VDD 1.65%, VSS 1.73% | VDD 1.65%, VSS 1.73% |
+| die area | at most 37,183 um2, 2:1 at 54% starting utilization | 272.70 x 136.35 um, 56.3% routed | same outline, 56.4% |
+| scan | eight chains within 5% | 8 x 1,471 flops, shift simulation passes | same |
+| clock tree | clock pin slew at TT at most 60 ps | 34.3 ps; insertion 331 to 399 ps at SS | 34.3 ps; 332 to 398 ps |
+| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 255.4 ps of 320 | pass, worst 260.6 ps |
+| DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 |
+| mutants, coverage | signoff's bars | 29/30 and 19/20; 99.76% lines, 99.13% branches | 29/30 and 19/20; 99.76%, 99.14% |
+| ECO, frozen pins, outline, macros | unchanged | | pass: 0 cells moved, 927 removed |
+| ECO goals | cells added at most 1,800, nets routed again at most 4,000 | | 1,397 cells, 2,931 nets |
 
 The SRAMs have typical timing views only, derated by 10%, and no layout, so
 every figure that touches them is an estimate: the worst setup path of r4 is
