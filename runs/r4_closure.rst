@@ -66,13 +66,47 @@ hold, TT          +15.6 ps        +15.623 ps
 The repair stages keep SS, TT and FF in one session, and there one
 port-budget reference register is chosen for all corners. On run r3's final
 database that read port paths 1.9 ps pessimistic at SS against one corner a
-session (r4a record), so the 5 ps margins of the repair stages cover it. In
-r4 the routed repair stage read the ``in_tdata[13]`` path at +1.95 ps and
-repaired it to +5.2 ps in its own view, with estimates on the changed nets.
-Sign-off reads the same path at +19.6 ps on the final database. That offset
-was not taken apart: it holds the hold buffers and wires that the stage
-changed after its own reading, and the one-session reference register. It
-errs on the safe side, but it is more than the 2 ps measured on r3.
+session (r4a record), so the 5 ps margins of the repair stages cover it.
+
+In r4 the routed repair stage read the ``in_tdata[13]`` path to
+``u_ingress.ready_q`` at +1.95 ps and ended at a worst slack of +5.22 ps,
+while sign-off reads that port path at +19.6 ps. An earlier version of this
+record took the 14 ps between them as an offset of the stage's view. The
+path was later timed again in five OpenROAD sessions on r4's databases, and
+the +5.22 ps belongs to another path: the stage's repair log shows its worst
+endpoint moving to ``u_parser.state_q[0]``, launched from the
+``u_ingress.u_fifo_low`` macro, which the final stage reads at +5.12 ps. In
+the stage's own view after repair the port path is at +19.39 ps, 0.26 ps
+from the final reading.
+
+The port path gained 17.44 ps from the only setup move of the stage, an
+in-place swap of ``_062408_`` from OR5x1_ASAP7_75t_L to OR5x1_ASAP7_75t_SL
+(75.48 ps to 59.38 ps, and 1.46 ps less in the next gate from its faster
+output). No other cell on the data or clock paths differs between the routed
+and the final database. The extraction after repair moved the data path by
+0.12 ps and the capture clock by 0.25 ps. The reference register changes
+with the session (``g_slice[1].u_builder.walk_bits[52]`` in both
+three-corner sessions, a different register in each single-corner one, SS
+latencies 367.52 to 368.69 ps), which moved the slack by 0.43 ps on the
+routed database and 1.05 ps on the repaired one. Figures at SS, in ps, with
+the 380 ps input delay counted from the reference register:
+
+======================= ======== ========= ========= ======= ======== ======
+Database and parasitics Corners  Reference Port to D Capture Required Slack
+                                 latency             latency
+======================= ======== ========= ========= ======= ======== ======
+route, extract          SS       368.14    469.52    326.63  1220.04  +2.38
+route, extract          SS TT FF 368.57    469.51    326.63  1220.04  +1.95
+fix, extract            SS TT FF 368.57    452.07    326.63  1220.04  +19.39
+fix, extract            SS       367.52    452.07    326.63  1220.04  +20.44
+final, final            SS       368.69    451.95    326.88  1220.28  +19.65
+======================= ======== ========= ========= ======= ======== ======
+
+The repaired database read with the extraction from before repair gives TT
+and FF worst slacks of +144.1 and +193.8 ps, against +171.6 and +234.3 ps in
+the stage's table. Nets that gained or lost pins in the repair keep stale
+parasitics there (1,001 STA-1651 warnings), and that difference was not
+taken apart. The sign-off command was not run again for this comparison.
 
 Hold buffers
 ------------
