@@ -14,7 +14,9 @@ Every figure below is from run r4 (commit b00d0cb, rebuilt from placement,
 which passed sign-off), taken from its database in ``build/cps/final/``, its
 sign-off report or its own checks, as each section says. Pins and supply
 straps are those of the floorplan and power-grid stages, which r4 shares
-with run r3.
+with run r3. Release 1.0 (commit 0ae8adf) rebuilt both designs from a clean
+checkout, and its final databases are those of r4 and of the ECO's run e2
+byte for byte, so every figure here holds for the release's views.
 
 Views
 -----

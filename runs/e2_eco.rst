@@ -110,3 +110,7 @@ The ECO's stages ran by hand, not through make, and release 1.0 (a clean
 checkout rebuilding both designs) has not been run, so neither the frozen
 rebuild with the later routed repair script nor the ECO's make chain from a
 clean build has been shown to give these databases.
+
+Release 1.0 later did both from a clean checkout. Its repair stage wrote r4's
+frozen database again, and make's ECO stages wrote e2's databases byte for
+byte (release 1.0 record).

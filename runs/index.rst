@@ -8,35 +8,38 @@ reach sign-off give the sign-off command's slack with extracted parasitics
 and propagated clocks instead, hold at FF, and the router's violations. A
 record of each run that decided something follows the table.
 
-===== =========== ================ ======== ============ ======== ========== ===== ==================
-Run   Commit      Stage reached    WNS (ps) TNS (ps)     Hold (ps) Overflow  DRC   Area (um2)
-===== =========== ================ ======== ============ ======== ========== ===== ==================
-s1    before      synthesis        n/a      n/a          n/a      n/a        n/a   9,891 cells, 8 lanes
+===== =========== ================ ======== ============ ========= ========== ===== ==================
+Run   Commit      Stage reached    WNS (ps) TNS (ps)     Hold (ps) Overflow   DRC   Area (um2)
+===== =========== ================ ======== ============ ========= ========== ===== ==================
+s1    before      synthesis        n/a      n/a          n/a       n/a        n/a   9,891 cells, 8 lanes
       c612438
-s2    4420558     synthesis        n/a      n/a          n/a      n/a        n/a   7,830 cells, 6 lanes
-p0    before      placement        -560.2   -641,807     n/a      n/a        n/a   14,549 placed, 8 lanes
+s2    4420558     synthesis        n/a      n/a          n/a       n/a        n/a   7,830 cells, 6 lanes
+p0    before      placement        -560.2   -641,807     n/a       n/a        n/a   14,549 placed, 8 lanes
       c612438
-p1    f380acb     placement        -9.9     -163.4       +9.5     6,588      n/a   11,300 placed, 19,218
-                                                                                   with macros
-p2    62bc489     placement        +63.2    0.0          n/a      0          n/a   8,676 synthesized
-r1    0abb0c8     sign-off         +15.4    0.0          -1.9     0          0     9,594 placed, 66,422
-      with                                                                         cells
+p1    f380acb     placement        -9.9     -163.4       +9.5      6,588      n/a   11,300 placed, 19,218
+                                                                                    with macros
+p2    62bc489     placement        +63.2    0.0          n/a       0          n/a   8,676 synthesized
+r1    0abb0c8     sign-off         +15.4    0.0          -1.9      0          0     9,594 placed, 66,422
+      with                                                                          cells
       6c40a74
-r2    5a443a2     sign-off         +2.7     0.0          +1.8     0          0     9,680 placed, 67,656
-                                                                                   cells
-r3    ad49f39     sign-off         +3.2     0.0          +1.5     0          0     9,680 placed, 67,656
-      clean                                                                        cells
+r2    5a443a2     sign-off         +2.7     0.0          +1.8      0          0     9,680 placed, 67,656
+                                                                                    cells
+r3    ad49f39     sign-off         +3.2     0.0          +1.5      0          0     9,680 placed, 67,656
+      clean                                                                         cells
       checkout
-r4a   dd507d7     sign-off,        +7.9     0.0          +1.7     0          0     void: 480 loads of
-      on r3's     failed                                                           split nets left
-      routes                                                                       undriven
-r4    b00d0cb     sign-off         +5.1     0.0          +4.5     0          0     9,428 placed, 64,190
-                                                                                   cells
-e1    a39197f     routed repair,   -549.1   -29,473      n/a      0          0     ECO: 1,337 cells
-      on r4       failed                                                           added, 927 removed
-e2    8393cbb     sign-off         +5.5     0.0          +5.4     0          0     9,473 placed, 64,660
-      on r4                                                                        cells, 1,397 added
-===== =========== ================ ======== ============ ======== ========== ===== ==================
+r4a   dd507d7     sign-off,        +7.9     0.0          +1.7      0          0     void: 480 loads of
+      on r3's     failed                                                            split nets left
+      routes                                                                        undriven
+r4    b00d0cb     sign-off         +5.1     0.0          +4.5      0          0     9,428 placed, 64,190
+                                                                                    cells
+e1    a39197f     routed repair,   -549.1   -29,473      n/a       0          0     ECO: 1,337 cells
+      on r4       failed                                                            added, 927 removed
+e2    8393cbb     sign-off         +5.5     0.0          +5.4      0          0     9,473 placed, 64,660
+      on r4                                                                         cells, 1,397 added
+1.0   0ae8adf     sign-off, both   +5.1     0.0          +4.5      0          0     release: r4 and e2
+      clean       designs          +5.5                  +5.4                       again, byte for byte
+      checkout
+===== =========== ================ ======== ============ ========= ========== ===== ==================
 
 .. toctree::
 
@@ -50,3 +53,4 @@ e2    8393cbb     sign-off         +5.5     0.0          +5.4     0          0  
    r4_closure
    e1_eco_first
    e2_eco
+   release_1_0

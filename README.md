@@ -9,19 +9,16 @@ each RU its own messages, one per layer in PRB order, merged onto one egress
 stream tagged by RU. It is one flat block in ASAP7 at 1.0625 GHz, with six RU
 lanes and 15 SRAMs.
 
-![routed layout of run r4, signal layers M3 to M7](runs/pictures/layout_r4.png)
+![routed layout of release 1.0, signal layers M3 to M7](runs/pictures/layout_r4.png)
 
-The frozen design is **signed off**: run r4 rebuilt it from placement with
-commit b00d0cb and gave `SIGNOFF PASS cps: 28 passed` with the pending list
-empty, and all six of the project's own checks passed on it
-(`runs/r4_closure.rst`). Its routed database is the start of the numPrbc = 0
-ECO, which is built by `make eco-final` and signed off with
-`signoff/cps_eco.toml`. The ECO design is **signed off** too: its run e2
-gave `SIGNOFF PASS cps_eco: 29 passed` with the frozen check and the ECO's
-goals included, and all six own checks passed on its database
-(`runs/e2_eco.rst`). Its stages were run by hand with the make recipes'
-commands on r4's build, and release 1.0, one clean-checkout `make signoff`
-of both designs, has not been run yet.
+Release 1.0 is commit 0ae8adf, and both designs are **signed off**. One
+`make signoff THREADS=8` from a clean checkout with an empty build folder
+rebuilt the frozen design and the numPrbc = 0 ECO to their hand-off views
+in 3 hours 20 minutes, and gave `SIGNOFF PASS cps: 29 passed` and
+`SIGNOFF PASS cps_eco: 30 passed`, with both pending lists empty. The six
+own checks passed on each design (`runs/release_1_0.rst`). The rebuilt
+databases equal those of run r4 (frozen, `runs/r4_closure.rst`) and run e2
+(ECO, `runs/e2_eco.rst`) byte for byte, so the layout above is also r4's.
 
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
@@ -31,10 +28,10 @@ from a report, a review or a failing test, and goes in as an ECO.
 
 ## Targets
 
-Figures are from run r4 for the frozen design and run e2 for the ECO
-(sign-off command and own checks on the same databases).
+Figures are from release 1.0 (sign-off command and own checks on each
+design's final database).
 
-| Target | Specification | Frozen design, r4 | ECO design, e2 |
+| Target | Specification | Frozen design | ECO design |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +5.1 ps | +5.5 ps |
 | hold at FF | uncertainty 8 ps | +4.5 ps | +5.4 ps |
@@ -55,8 +52,8 @@ Figures are from run r4 for the frozen design and run e2 for the ECO
 | ECO goals | cells added at most 1,800, nets routed again at most 4,000 | | 1,397 cells, 2,931 nets |
 
 The SRAMs have typical timing views only, derated by 10%, and no layout, so
-every figure that touches them is an estimate: the worst setup path of r4 is
-an SRAM read. Two mutants of the sign-off draw survive, one in the ingress
+every figure that touches them is an estimate: the worst setup path of both
+designs is an SRAM read. Two mutants of the sign-off draw survive, one in the ingress
 queue-empty term (`cps_ingress.sv`) and one in the beam-map enable of a
 failed remote memory access (`cps_config.sv`). Neither changes any port, as
 the specification argues by hand (Verification). No formal proof was run.
