@@ -51,11 +51,12 @@ Reproduction
 
 The rebuild gave the databases of runs r4 and e2 byte for byte. The sha256
 of each of these files equals that of the same file of r4 or e2:
-the synthesized netlist, the placed database, the routed repair and final
-databases of the frozen design, the ECO's patched, routed, repaired and
-final databases, and the Liberty views of both designs that were compared
+the synthesized netlists of both designs, the placed, routed, repaired and
+final databases of the frozen design, the ECO's patched, routed, repaired
+and final databases, and the Liberty views of both designs that were compared
 (``cps_SS.lib`` of the frozen design, ``cps_FF.lib`` of the ECO). The SPEF
-files differ only in their ``*DATE`` line. The GDS files differ in 930 and
+files of the extraction and final stages of both designs differ only in
+their ``*DATE`` line. The GDS files differ in 930 and
 948 bytes, and a record-by-record comparison that leaves out the BGNLIB and
 BGNSTR records, which carry the write date, found them equal.
 
