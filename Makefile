@@ -88,7 +88,7 @@ $(BUILD)/fix/cps.odb: $(BUILD)/route/cps.odb $(BUILD)/fix/inputs.sha256
 	CPS_SPEF=$(BUILD)/extract/cps.spef $(run_stage) flow/route_fix.tcl
 
 # final database, gds and parasitics
-$(BUILD)/final/inputs.sha256: $(BUILD)/fix/cps.odb flow/final.tcl flow/final_timing.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/fix/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE
 	@$(hash_inputs)
 
 $(BUILD)/final/cps.odb: $(BUILD)/fix/cps.odb $(BUILD)/final/inputs.sha256
@@ -107,7 +107,8 @@ signoff: final views eco-src eco-final eco-views
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory own-checks || touch $(BUILD)/signoff.failed
-	signoff run signoff/cps_eco.toml -j $(THREADS) --out $(ECO)/signoff || touch $(BUILD)/signoff.failed
+	{ $(MAKE) --no-print-directory eco-frozen-check && \
+	  signoff run signoff/cps_eco.toml -j $(THREADS) --out $(ECO)/signoff; } || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory own-checks-eco || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 

@@ -144,8 +144,13 @@ The tree is built from the gate cluster at the die centre with BUFx4 to BUFx12
 LVT buffers, wire estimated on M5. The SRAM clock pins are taken off the nets
 before the tree is built, since the tree builder would otherwise give the
 macros a tree of their own clocked well ahead of the flops. After it each pin
-is hung on its own domain's tree through one buffer, on the nearest tree net
-that brings the pin closest to the domain's mean arrival. The port constraints
+is hung on its own domain's tree through one buffer placed 6 um outside the
+pin edge. Of the domain's tree nets, the eight whose driver arrival, plus
+15 ps for the buffer and 0.25 ps for each micrometre of input wire, comes
+closest to the pin's target are tried on the placement estimate, and the pin
+keeps the one that lands nearest. The target is the mean SS arrival at the
+registers that write the macro (through any logic, and for the regfile's two
+clocks the registers of its own side), less the SRAM clock offset below. The port constraints
 are read again after the tree, so that the port budgets count from the mean
 clock arrival, and setup and hold are repaired at SS and FF. Insertion delay
 and skew are measured by the project's own clock report on the final database
@@ -156,11 +161,52 @@ estimate is split in two across its longer side, the far half moving to a
 copy of the leaf buffer on the same parent net, so every register keeps the
 same number of buffer stages.
 
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+Every macro input needs 50 ps of hold at every corner (typical view, no
+derate on checks), plus the 8 ps hold uncertainty. A macro clock at its
+writers' mean arrival left these paths short by up to 50 ps at FF, and release
+1.0 spent about 2,300 hold buffers on them. The writers sit on another branch
+of the tree than the macro (the lane's gate against the builder's for a
+table), so the common path ends at the root buffer ahead of the gate cluster,
+and the credit for it is small. The figures below were read on release 1.0's
+final database with its sign-off parasitics.
+
+=============================================== ========= =========
+Term, at FF                                     Figure    Source
+=============================================== ========= =========
+macro hold and hold uncertainty                 58 ps     Liberty, SDC
+credit for the common path to the gate cluster  11.5 ps   88.5 late, 77.0 early
+earliest writer's clock-to-output (SDFH, LVT)   26 ps     Liberty, 0.95 derate
+shortest data wire, flop to macro pin           3 ps      estimate
+earliest writer against the writers' mean       32.5 ps   172.1 against 204.6
+FF arrivals over SS arrivals, same tree         0.55      204.6 over 361.1
+=============================================== ========= =========
+
+With no hold buffer and no logic on the path, hold at FF is the macro's late
+clock subtracted from the earliest writer's early clock, plus 11.5 + 26 + 3
+- 58 ps. For a slack of 14 ps, the margin of the repair on global routes for
+this class (below), the macro clock must arrive 31.5 ps before the earliest
+writer, so 64 ps before the writers' mean at FF. The tree is built on SS
+arrivals, where that is 64 / 0.55 = 116 ps. The offset is therefore 120 ps at
+SS, counted from the writers' mean SS arrival. Pins land within about 10 ps of
+their target, and the few paths left short take hold buffers as before.
+
+The offset is paid by the macro input paths at SS, as lost setup. Their worst
+setup slack in release 1.0 is +204.2 ps (beam map) and +302.7 ps (tables), so
+about +84 ps and +182 ps remain. At SS the same paths keep about 60 ps of
+hold. The read paths gain the offset, less 5% derate, because the 240 ps
+clock-to-output starts earlier. The worst setup path of release 1.0, the
+FIFO read into ``u_parser.state_q[0]``, is one of them. Read paths keep
+their hold easily (196 ps early clock-to-output against the offset of about
+66 ps at FF).
+
 Routing and repair
 ~~~~~~~~~~~~~~~~~~
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7. Setup and hold
-are repaired again on the global routes, with 14 ps of hold margin, before
+are repaired again on the global routes, with the hold margins below, before
 detailed routing. The routed database is then extracted in a session of its
 own, because extraction drops the router's patches from the database it
 reads. A last repair stage reads those parasitics at SS, TT and FF and makes
@@ -172,11 +218,36 @@ four kinds of change, in this order:
   buffer, the new buffer is a copy of it on the same input net, so the stage
   count is unchanged;
 * setup is repaired with a margin of 5 ps at SS;
-* hold is repaired with a margin of 5 ps, since extraction loses several ps
-  of hold at the SRAM data inputs;
+* hold is repaired with a margin of 5 ps at every endpoint (below);
 * every clock pin whose routed slew exceeds 55 ps at TT, against the limit of
   60 ps, is fixed, a macro pin by sizing up its own buffer and a leaf of
   registers by the same split as after the tree.
+
+Hold margins by class of endpoint:
+
+============================ ============= ============ ==========
+Stage (parasitics)           SRAM inputs   Other        Scheme
+============================ ============= ============ ==========
+clock tree (placement)       10 ps         0 ps         pin
+global route                 14 ps         5 ps         pin
+routed repair (extracted)    5 ps          5 ps         margin
+============================ ============= ============ ==========
+
+The routed repair reads the extracted wires that sign-off reads, and 5 ps
+covers the all-corner session's offset from sign-off and leaves the 4 ps of
+release 1.0 at FF. The estimates of the earlier stages are further off only
+where wires are long. The first routed run lost 12 ps of hold to extraction
+at SRAM inputs, whose nets run across the channel to pins on M4, so that
+class keeps 14 ps on global routes and 10 ps on the placement estimate.
+Other endpoints are scan inputs and functional paths between nearby flops,
+and input ports. On them the global-route estimate agreed with the routed
+slack within a few ps, and release 1.0's uniform 14 ps buffered about 930
+scan hops that would have kept 0 to 14 ps. They keep 5 ps on global routes
+and none on the placement estimate, where the input ports' reference clock
+is not yet settled and the tree's estimate left surplus port buffers. The
+SRAM class takes its margin as extra hold uncertainty on the macro clock
+pins for the repair only, over the stage's margin for the rest, because
+repair_timing has one margin for all endpoints.
 
 The slew split replaces repair_design, which finds such nets on the extracted
 wires but buffers them with the placement estimate, and so leaves them as
@@ -258,6 +329,43 @@ FIFO (8.36 um), the beam map (16.72 um) and their halos, and the east region
 20 um. Every micrometre of width that remains goes to the three channels,
 which must be at least 15 um. Halos are 2 um on the non-pin edges and 5 um on
 the pin edge.
+
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups are placed where a later change to a lane, a builder or the
+egress arbiter will land, so that a metal-only change finds gates within
+reach. Every register of those units (9,149 on release 1.0) must have a
+group within 20 um (Manhattan, register centre to group centre). Run e1
+showed the cost of a spare further away: a spare 60 um from its cone put
+about 150 ps of wire on the path.
+
+Each group holds a TIELO and a TIEHI cell, fifteen gates and one flop. The
+gates are INVx1 (two), BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2,
+AO21x1, OA21x2, AOI21x1, OAI21x1, AO22x1 and MAJx2, all RVT. This covers the
+functions that the section arithmetic and its comparisons synthesize to most
+(in the ECO's resynthesized cones, MAJx2, INVx1, AO21x1, XNOR2x2, OA21x2,
+BUFx2 and XOR2x2 are over 60% of the cells). The gates and tie cells are
+dont_touch with every input on the tie-low net. The flop is a DFFHQNx1 with
+its data input tied low, on the gated clock that most of the registers
+around it share, so that it is clocked and timed, and it is left free
+because a dont_touch flop stops the tree builder. Spare flops are not
+stitched into the scan chains, since they are created after the stitch, so
+no scan hop passes through one and the chains keep their balance. A group
+takes 1.90 um2.
+
+Groups are chosen on the global placement, before legalization, by a greedy
+cover: on a grid of 5 um, the next group goes where it reaches the most
+registers that no group reaches yet, within 16 um, until every register is
+reached. The 4 um left of the 20 um rule is for legalization, the clock tree
+and repair, which move registers by a few micrometres. On release 1.0's
+placement this gave 86 groups, 163.0 um2, or 1.7% of the cell area, within
+the 2% allowed. The groups follow the registers, so they lie in the
+channels and the middle band of each slice and along the egress, and the
+lane farthest from the middle band (the table-side registers of a north or
+south slice) gets groups of its own. The final stage reports the worst
+distance from any such register to its nearest group.
 
 Power grid
 ----------
@@ -632,9 +740,12 @@ nets of the same registers' outputs.
 In the resynthesized netlist the 72 cones hold 1,392 cells, about 232 for
 each lane, because each takes in the section adder and both comparisons. The
 old fan-in gates that drive nothing once the cones are in, 927 cells, are
-removed. A cone cell uses a spare gate of its lane where one of the same
-function lies within 20 um of the lane's changed registers, with its vt
-swapped where needed, and is a new cell otherwise. Each new cell starts at
+removed. A cone cell uses a spare gate where one of the same function and
+drive lies within 20 um of one of its lane's changed registers, nearest
+first, and is a new cell otherwise. A used spare keeps its own master, RVT,
+because a vt swap would change the base layers that a spare exists to keep,
+and the later repairs may still size it. Tie cells and flops of the groups
+are not used, since the tie output holds the other spares' inputs low. Each new cell starts at
 the centre of its lane's changed registers and is moved ten times to the
 mean place of the cells that it connects to, counting only the driver of a
 cone input net, whose other loads lie elsewhere. It is then legalized with
@@ -642,6 +753,15 @@ every frozen cell locked, and the cones are sized and buffered on the
 placement estimate with every frozen cell dont_touch. No register is added
 or removed, so the scan chains stay whole and balanced, and no macro or pin
 is touched.
+
+The patch stage writes the frozen cells that it removes or whose master it
+replaces, and ``scripts/eco_frozen_table`` turns that list, and only that
+list, into the ``except`` list of the ECO's frozen table, before any
+routing. A frozen cell that a later stage moves, resizes or removes is then
+not excepted, and sign-off's frozen check fails on it. Fill is taken out for
+the new cells and is not listed, since sign-off's placement check leaves
+fill out. ``make signoff`` fails before the ECO's sign-off when the committed
+table differs from the one written from that build's patch list.
 
 The ECO's own goals follow from these figures. Cells added are the cones,
 less the spares used, plus the buffers of the repairs: a ceiling of 1,800

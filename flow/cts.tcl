@@ -238,91 +238,168 @@ if {$split_index > 0} {
   estimate_parasitics -placement
 }
 
-proc nearest_nets {nets x y count} {
-  set distances {}
-  foreach net $nets {
-    lassign [centre [[net_driver $net] getInst]] net_x net_y
-    lappend distances [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+# registers that drive a macro's inputs through logic, for one of its clock pins
+# The regfile's read pins and read clock start with r and its write pins and
+# write clock with w, so a macro with two clocks splits its inputs by that letter.
+proc macro_writers {iterm} {
+  set inst [$iterm getInst]
+  set clocks 0
+  foreach other [$inst getITerms] {
+    if {[[$other getMTerm] getSigType] eq "CLOCK"} {
+      incr clocks
+    }
   }
-  return [lrange [lsort -integer -index 1 $distances] 0 [expr {$count - 1}]]
+  set side [string index [[$iterm getMTerm] getName] 0]
+  set work {}
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [[$input getMTerm] getSigType] ne "SIGNAL" || [$input getNet] eq "NULL"} continue
+    if {$clocks > 1 && [string index [[$input getMTerm] getName] 0] ne $side} continue
+    lappend work [$input getNet]
+  }
+  set seen [dict create]
+  set writers {}
+  while {[llength $work] > 0} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set cell [$driver getInst]
+      if {[dict exists $seen [$cell getName]]} continue
+      dict set seen [$cell getName] 1
+      if {[is_flop [[$cell getMaster] getName]]} {
+        lappend writers $cell
+      } elseif {![[$cell getMaster] isBlock]} {
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            lappend work [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $writers
 }
 
-# sram clock buffers
+# sram clock branches
 # A macro clock pin loads 25 fF, which would slow the whole leaf it hangs on.
-# Each pin therefore gets a buffer of its own just outside its pin edge. The
-# buffer is tried on each of the eight nets of its domain's tree nearest to it
-# and kept on the one that brings the pin closest to the mean arrival at the
-# domain's flops.
+# Each pin therefore gets a branch of two buffers of its own: a tap buffer
+# beside the driver of a net of its domain's tree, and a pin buffer just
+# outside its pin edge, with the long wire between them driven by the tap.
+# The tree net itself then takes only one more input.
+#
+# The branch's target is the mean SS arrival at the registers that write the
+# macro, less the offset below. The macros need 50 ps of hold at every
+# corner, and a macro clock at its writers' mean arrival took about 2,300
+# hold buffers. The offset is derived in the plan (clock tree). It costs the
+# SRAM input paths as much setup, of which they have over 200 ps, and the
+# read paths out of the macros gain it.
+set sram_clock_offset 120.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set sram_trees {}
 foreach entry $sram_pins {
   lassign $entry iterm net_name
-  lassign [clock_tree [$block findNet $net_name]] nets flops
-  if {[llength $flops] == 0} {
-    error "clock net $net_name of [[$iterm getInst] getName] reaches no register"
+  set nets [lindex [clock_tree [$block findNet $net_name]] 0]
+  set writers [macro_writers $iterm]
+  if {[llength $writers] == 0} {
+    error "no register writes [pin_name $iterm]"
   }
   set sum 0.0
-  foreach flop $flops {
-    set sum [expr {$sum + [arrival [$flop findITerm CLK]]}]
+  foreach writer $writers {
+    set sum [expr {$sum + [arrival [$writer findITerm CLK]]}]
   }
-  lappend sram_trees [list $iterm $nets [expr {$sum / [llength $flops]}]]
+  set writer_mean [expr {$sum / [llength $writers]}]
+  lappend sram_trees [list $iterm $nets $writer_mean [expr {$writer_mean - $sram_clock_offset}]]
 }
 
-set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+# Candidates are ranked by the arrival at their driver plus an allowance for
+# both buffers and the wire, and the best eight are tried in turn on the
+# placement estimate.
+set buffer_delay 15.0
+set wire_delay_per_um 0.15
+proc ranked_nets {nets x y target count} {
+  global buffer_delay wire_delay_per_um
+  set ranked {}
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [centre [$driver getInst]] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    set predicted [expr {[arrival $driver] + 2.0 * $buffer_delay + $wire_delay_per_um * [microns $distance]}]
+    lappend ranked [list $net $distance [expr {abs($predicted - $target)}]]
+  }
+  return [lrange [lsort -real -index 2 $ranked] 0 [expr {$count - 1}]]
+}
+
+# The macro clock pin is a heavy load: a BUFx4 took 75 ps and gave 90 ps of
+# slew into it at SS, so the pin buffer is the largest clock buffer.
+set pin_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set tap_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
 set pin_clearance 6.0
 set candidates 8
 set sram_buffers {}
 set index 0
 foreach entry $sram_trees {
-  lassign $entry iterm nets target
+  lassign $entry iterm nets writer_mean target
   lassign [$iterm getAvgXY] found pin_x pin_y
   set box [[$iterm getInst] getBBox]
   set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
   set x [expr {$pin_x + $outward * round($pin_clearance * $dbu)}]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
+  set buffer [odb::dbInst_create $block $pin_buffer_master sram_clkbuf_$index]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block sram_clknet_$index]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  lappend sram_buffers [list $iterm [$buffer findITerm A] [nearest_nets $nets $x $pin_y $candidates] $target]
+  set tap [odb::dbInst_create $block $tap_buffer_master sram_clktap_$index]
+  $tap setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block sram_clkbranch_$index]
+  $branch setSigType CLOCK
+  [$tap findITerm Y] connect $branch
+  [$buffer findITerm A] connect $branch
+  lappend sram_buffers [list $iterm $tap [ranked_nets $nets $x $pin_y $target $candidates] $writer_mean $target]
   incr index
+}
+
+proc hang_tap {tap net} {
+  set input [$tap findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  set driver [[net_driver $net] getInst]
+  set box [$driver getBBox]
+  $tap setLocation [$box xMax] [$box yMin]
 }
 
 set trials [dict create]
 for {set trial 0} {$trial < $candidates} {incr trial} {
   foreach entry $sram_buffers {
-    lassign $entry iterm input nearest
-    set candidate [lindex $nearest [expr {min($trial, [llength $nearest] - 1)}]]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [lindex $candidate 0]
+    lassign $entry iterm tap ranked
+    hang_tap $tap [lindex [lindex $ranked [expr {min($trial, [llength $ranked] - 1)}]] 0]
   }
   estimate_parasitics -placement
   foreach entry $sram_buffers {
-    lassign $entry iterm input
+    lassign $entry iterm
     dict lappend trials [pin_name $iterm] [arrival $iterm]
   }
 }
 
 set sram_report {}
 foreach entry $sram_buffers {
-  lassign $entry iterm input nearest target
+  lassign $entry iterm tap ranked writer_mean target
   set best 0
   set arrivals [dict get $trials [pin_name $iterm]]
-  for {set trial 0} {$trial < [llength $nearest]} {incr trial} {
+  for {set trial 0} {$trial < [llength $ranked]} {incr trial} {
     if {abs([lindex $arrivals $trial] - $target) < abs([lindex $arrivals $best] - $target)} {
       set best $trial
     }
   }
-  lassign [lindex $nearest $best] net distance
-  $input disconnect
-  $input connect $net
-  lappend sram_report [list $iterm $net [microns $distance] $target]
+  lassign [lindex $ranked $best] net distance
+  hang_tap $tap $net
+  lappend sram_report [list $iterm $net [microns $distance] $writer_mean $target]
 }
 
 # the port budgets count from the tree's mean arrival
@@ -333,11 +410,15 @@ estimate_parasitics -placement
 # timing repair
 # Setup is repaired with a little margin for routing. The hold cells are
 # barred with the other weak cells, so they are released for hold repair only.
+# Hold margins by class are derived in the plan (routing and repair).
 set setup_margin 10
-set hold_margin 10
+set hold_margin 0
+set sram_hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use $hold_cells
+set sram_clock_pins [set_sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]]
 repair_timing -hold -hold_margin $hold_margin -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 set_dont_use $hold_cells
 
 detailed_placement
@@ -469,10 +550,13 @@ puts $report "split leaves            [llength $split_leaves]"
 puts $report "standard cells          $cells"
 puts $report "slvt share              [format %.3f [expr {double($slvt) / $cells}]]"
 puts $report ""
-puts $report "sram clock pin, tree net, distance um, domain mean ps, pin arrival ps"
+puts $report "sram clock offset ps    [format %.1f $sram_clock_offset]"
+puts $report "sram clock pin, tree net, driver distance um, writers' mean ps, target ps, pin arrival ps, offset ps"
 foreach entry $sram_report {
-  lassign $entry iterm net distance target
-  puts $report [format "%s %s %.1f %.1f %.1f" [pin_name $iterm] [$net getName] $distance $target [arrival $iterm]]
+  lassign $entry iterm net distance writer_mean target
+  set pin_arrival [arrival $iterm]
+  puts $report [format "%s %s %.1f %.1f %.1f %.1f %.1f" [pin_name $iterm] [$net getName] $distance $writer_mean $target \
+    $pin_arrival [expr {$writer_mean - $pin_arrival}]]
 }
 puts $report ""
 puts $report "split leaf, registers, worst slew ps before"

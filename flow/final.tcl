@@ -25,6 +25,9 @@ if {![design_is_routed -verbose]} {
   error "some nets are not routed"
 }
 
+# reach of the spare groups
+source $flow_dir/spare_reach.tcl
+
 # database, def and netlist
 # These are written before extraction, which drops the router's patches.
 # The kit has no metal fill rules, so no fill is added.
@@ -134,3 +137,6 @@ close $script
 if {[catch {exec klayout -zz -rd gds=$stem.gds -rd picture=$stem.png -r $picture_script >& $reports/picture.log}]} {
   error "picture failed, see $reports/picture.log"
 }
+
+# placement picture
+source $flow_dir/placement_picture.tcl

@@ -102,12 +102,14 @@ dict for {ru pair} $tables {
 
 # Every signal pin of these macros lies on the master's west edge, so R0
 # faces the pins west and MY faces them east.
-set table_width 16.72
-set table_height 42.0
-set beam_width 16.72
-set beam_height 84.0
-set fifo_width 8.36
-set fifo_height 33.6
+proc master_size {inst} {
+  global dbu
+  set master [$inst getMaster]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+lassign [master_size [dict get $tables 0 even]] table_width table_height
+lassign [master_size $beam_map] beam_width beam_height
+lassign [master_size $fifo_low] fifo_width fifo_height
 set pin_halo 5.0
 set edge_halo 2.0
 

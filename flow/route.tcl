@@ -55,15 +55,19 @@ report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format
 
 # repair with routed wires
 # Setup and hold are repaired again on the global routes, whose parasitics
-# are closer to the final ones than the placement estimate. Hold keeps 14 ps,
-# because the first routed run lost 12 ps of it to extraction on SRAM inputs.
-# A margin of 20 ps sent repair through thousands of scan inputs.
-set hold_margin 14
+# are closer to the final ones than the placement estimate. SRAM inputs keep
+# 17 ps of hold, because the first routed run lost 12 ps of it to extraction
+# there, and the routed repair wants 5. Other endpoints keep 5 ps, as the
+# routed repair does.
+set hold_margin 5
+set sram_hold_margin 17
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use $hold_cells
+set sram_clock_pins [set_sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]]
 repair_timing -hold -hold_margin $hold_margin -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

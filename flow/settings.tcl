@@ -144,3 +144,31 @@ proc read_constraints {sdc} {
     error "check_setup after $sdc: $messages"
   }
 }
+
+# SRAM input hold margin
+# repair_timing takes one hold margin for every endpoint, so the SRAM inputs
+# get their extra margin as hold uncertainty on the macro clock pins, which
+# the timer uses in place of the clock's own. It is unset after the repair.
+proc set_sram_hold_margin {extra} {
+  global sdc_func
+  set channel [open $sdc_func]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty -hold (\S+)} $text -> uncertainty]} {
+    error "no hold uncertainty in $sdc_func"
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no macro clock pins for the SRAM hold margin"
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
+  return $pins
+}

@@ -2,7 +2,7 @@
 ECO := build/cps_eco
 ECO_RTL := $(addprefix $(ECO)/src/,$(RTL))
 
-.PHONY: eco-synth eco-cones eco-patch eco-route eco-fix eco-final eco-views own-checks-eco eco-frozen-table
+.PHONY: eco-synth eco-cones eco-patch eco-route eco-fix eco-final eco-views own-checks-eco eco-frozen-table eco-frozen-check
 
 eco-synth: $(ECO)/synth/cps.v
 eco-cones: $(ECO)/cones/cones.txt
@@ -69,7 +69,7 @@ $(ECO)/fix/inputs.sha256: $(ECO)/route/cps.odb $(ECO)/extract/cps.spef flow/rout
 $(ECO)/fix/cps.odb: $(ECO)/route/cps.odb $(ECO)/fix/inputs.sha256
 	CPS_SPEF=$(ECO)/extract/cps.spef $(run_stage) flow/route_fix.tcl
 
-$(ECO)/final/inputs.sha256: $(ECO)/fix/cps.odb flow/final.tcl flow/final_timing.tcl $(SETTINGS) $(SDC) FORCE
+$(ECO)/final/inputs.sha256: $(ECO)/fix/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE
 	@$(hash_inputs)
 
 $(ECO)/final/cps.odb: $(ECO)/fix/cps.odb $(ECO)/final/inputs.sha256
@@ -96,6 +96,15 @@ own-checks-eco: $(ECO)/final/cps.odb
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# [frozen] table of the ECO's sign-off configuration, written from both final layouts
-eco-frozen-table: $(BUILD)/final/cps.odb $(ECO)/final/cps.odb
-	scripts/eco_frozen_table $(BUILD)/final/cps.def $(ECO)/final/cps.def signoff/cps_eco.frozen.toml
+# [frozen] table of the ECO's sign-off configuration, from the patch stage's list of the frozen
+# cells that it removes or replaces
+eco-frozen-table: $(ECO)/patch/cps.odb
+	scripts/eco_frozen_table $(ECO)/patch/removed_cells.txt signoff/cps_eco.frozen.toml
+
+# The committed table must be the one that this build's patch list gives, so the ECO's
+# sign-off is not run against the except list of another build.
+eco-frozen-check: $(ECO)/patch/cps.odb
+	scripts/eco_frozen_table $(ECO)/patch/removed_cells.txt $(ECO)/patch/frozen.toml
+	@cmp $(ECO)/patch/frozen.toml signoff/cps_eco.frozen.toml || \
+	  { echo "signoff/cps_eco.frozen.toml is not the table of $(ECO)/patch/removed_cells.txt, see make eco-frozen-table"; exit 1; }
+
