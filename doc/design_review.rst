@@ -235,3 +235,141 @@ as if one term decided whether an RU is reached. Runs are of the ECO's bench
      - The text cites the 128 cap, and an expanded section is one section
        for each lane, so the rate and the per-symbol bound hold.
      - ``workload`` (3.0514 cycles a section)
+
+Respin review
+-------------
+
+The SRAM clock offset, the hold margins by class, the spare groups and the
+ECO's frozen table were reviewed from the requirements and the changed
+sections of the plan alone, before run r5 was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Table macro on its builder's gate, earliest lane writer on the lane's
+       gate, at FF. Read as nominal arrivals, the 120 ps offset leaves +2.6 ps
+       of hold against the 14 ps aimed at, because the 5% derate on both
+       branches was not counted.
+     - high
+     - The figures are timed arrivals with the derate inside them, which the
+       plan now says. With them the offset gives about +18 ps. The offset is
+       an upper aim, and the clock report gives the offset reached per pin.
+     - run r5 record, SRAM clock table (offsets reached and hold at FF on the
+       final database)
+   * - H2
+     - The ratio of FF to SS arrivals was given as 0.55 where its own figures
+       give 0.567.
+     - low
+     - Corrected: 64 ps at FF is 113 ps at SS, and 120 ps at SS is 68 ps at FF.
+     - none needed
+   * - H3
+     - The common-path credit of 11.5 ps does not fit a 5% derate on its own
+       (8.1 to 8.4 ps would).
+     - low
+     - None. The figure is the timer's own late and early arrival at the
+       gate, and sign-off times the paths themselves.
+     - sign-off hold at FF, run r5
+   * - H4
+     - The offset is chosen on SS estimates only, wire delay does not scale
+       from SS to FF as cell delay does, and nothing reported the landed
+       offset.
+     - medium
+     - The clock tree stage reports the offset reached by each pin, and the
+       run record gives it with the hold at FF on the final database.
+     - run r5 record
+   * - H5
+     - The FIFO regfile's read address and enable are macro inputs too and
+       lose setup with the offset, and no slack was given for them.
+     - medium
+     - The plan names them, and their setup at SS is taken from the final
+       database.
+     - run r5 record, SRAM clock table
+   * - H6
+     - 14 ps on global routes less the 12 ps lost to extraction leaves 2 ps,
+       below the 5 ps of the routed repair.
+     - medium
+     - The SRAM class keeps 12 + 5 = 17 ps on global routes.
+     - run r5, hold repaired on the routed database
+   * - H7
+     - A pin hold uncertainty replaces the clock's 8 ps, so the pin value
+       must be 8 ps plus the class margin less the stage margin, set on
+       every macro clock pin and removed before any report or write.
+     - medium
+     - Implemented so (the stage reads the 8 ps from the SDC), removed right
+       after the hold repair. A test on release 1.0's database gave 15.4 ps of
+       hold slack at a table input, 3.4 ps with 20 ps on the macro clock pin,
+       and 15.4 ps again once it was unset.
+     - run r5 stage tables
+   * - H8
+     - The routed clock edits come after the routed hold repair, which
+       leaves 5 ps against the 4 ps target, and can move arrivals by a few ps.
+     - high
+     - None in this respin. The edits and their order are those of release
+       1.0, whose sign-off held +4.5 ps at FF. Sign-off judges the result.
+     - sign-off hold at FF, run r5
+   * - H9
+     - The routed clock slew fix is judged at TT, while a pin can be slower
+       at SS.
+     - medium
+     - None. The limit is sign-off's clock-pin slew at typical (60 ps on
+       ASAP7), so TT is the corner that counts.
+     - sign-off clocks check, run r5
+   * - H10
+     - Nets created by the routed repair have no extracted wire until the
+       final stage.
+     - medium
+     - None in this respin. The final stage extracts and times every corner,
+       and sign-off judges them.
+     - final stage and sign-off, run r5
+   * - H11
+     - A group's fifteen gates are far fewer than the ECO's 232 cells a lane,
+       so that ECO cannot be metal-only.
+     - medium
+     - The plan says that the planned ECO is a base-layer change and that
+       the spares serve small fixes.
+     - run e3 record, spare gates used
+   * - H12
+     - A spare chosen before placement can sit 20 um to one side of the
+       cell's fan-in and fan-out, and consecutive carry cells can come from
+       groups 40 um apart, at about 2.5 ps a micrometre.
+     - medium
+     - Spares are matched after the new cells are placed, within 10 um of
+       the placed cell, and a used spare is no longer dont_touch.
+     - run e3 record
+   * - H13
+     - Nothing enforces the 20 um rule once registers move after the cover.
+     - low
+     - The cover uses 16 um, and the final stage reports the worst distance
+       and the registers beyond 20 um.
+     - run r5 record
+   * - H14
+     - A group's tie-low net has 35 loads, which a fanout limit would fail.
+     - low
+     - None needed: neither the SDC nor the Liberty views set a fanout limit.
+     - sign-off electrical check, run r5
+   * - H15
+     - Spare flops are non-scan, outside the chains.
+     - low
+     - The plan says so. The floorplan check counts scan flops only.
+     - CI floorplan check
+   * - H16
+     - Sign-off's frozen check passes a frozen cell that a later stage
+       resizes in place.
+     - medium
+     - The plan says that the check catches moves and removals, and that
+       resizes show in the figure ``cells_resized``.
+     - run e3 record
+   * - H17
+     - The ECO's routed repair must place buffers on a database that carries
+       fill.
+     - medium
+     - None needed: the routed repair takes fill out before it places and
+       puts it back after.
+     - run e3

@@ -144,11 +144,15 @@ The tree is built from the gate cluster at the die centre with BUFx4 to BUFx12
 LVT buffers, wire estimated on M5. The SRAM clock pins are taken off the nets
 before the tree is built, since the tree builder would otherwise give the
 macros a tree of their own clocked well ahead of the flops. After it each pin
-is hung on its own domain's tree through one buffer placed 6 um outside the
-pin edge. Of the domain's tree nets, the eight whose driver arrival, plus
-15 ps for the buffer and 0.25 ps for each micrometre of input wire, comes
-closest to the pin's target are tried on the placement estimate, and the pin
-keeps the one that lands nearest. The target is the mean SS arrival at the
+is hung on its own domain's tree through a branch of two buffers, a BUFx8
+tap beside the driver of a tree net and a BUFx12 6 um outside the pin edge,
+so that the long wire between them is driven by the tap and the tree net
+takes only one more input. The pin buffer is the largest clock buffer
+because a BUFx4 took 75 ps into the macro clock pin at SS. Of the domain's
+tree nets, the eight whose driver arrival, plus 15 ps for each buffer and
+0.15 ps for each micrometre of wire, comes closest to the pin's target are
+tried on the placement estimate, and the pin keeps the one that lands
+nearest. The target is the mean SS arrival at the
 registers that write the macro (through any logic, and for the regfile's two
 clocks the registers of its own side), less the SRAM clock offset below. The port constraints
 are read again after the tree, so that the port budgets count from the mean
@@ -171,7 +175,9 @@ writers' mean arrival left these paths short by up to 50 ps at FF, and release
 of the tree than the macro (the lane's gate against the builder's for a
 table), so the common path ends at the root buffer ahead of the gate cluster,
 and the credit for it is small. The figures below were read on release 1.0's
-final database with its sign-off parasitics.
+final database with its sign-off parasitics. Every arrival is as timed, with
+its 5% derate (late arrivals 1.05, early 0.95), so the derate on the two
+branches is inside the figures.
 
 =============================================== ========= =========
 Term, at FF                                     Figure    Source
@@ -181,7 +187,7 @@ credit for the common path to the gate cluster  11.5 ps   88.5 late, 77.0 early
 earliest writer's clock-to-output (SDFH, LVT)   26 ps     Liberty, 0.95 derate
 shortest data wire, flop to macro pin           3 ps      estimate
 earliest writer against the writers' mean       32.5 ps   172.1 against 204.6
-FF arrivals over SS arrivals, same tree         0.55      204.6 over 361.1
+FF arrivals over SS arrivals, same tree         0.567     204.6 over 361.1
 =============================================== ========= =========
 
 With no hold buffer and no logic on the path, hold at FF is the macro's late
@@ -189,18 +195,24 @@ clock subtracted from the earliest writer's early clock, plus 11.5 + 26 + 3
 - 58 ps. For a slack of 14 ps, the margin of the repair on global routes for
 this class (below), the macro clock must arrive 31.5 ps before the earliest
 writer, so 64 ps before the writers' mean at FF. The tree is built on SS
-arrivals, where that is 64 / 0.55 = 116 ps. The offset is therefore 120 ps at
-SS, counted from the writers' mean SS arrival. Pins land within about 10 ps of
-their target, and the few paths left short take hold buffers as before.
+arrivals, where that is 64 / 0.567 = 113 ps. The offset is therefore 120 ps at
+SS, counted from the writers' mean SS late arrival. It is an upper aim. A
+branch cannot arrive earlier than its gate's output plus two buffers and the
+wire to the macro, and the beam map and the FIFO regfiles lie over 100 um
+from their gates at the die centre. The clock tree report gives the offset
+that each pin reached, and the paths left short take hold buffers as
+before.
 
 The offset is paid by the macro input paths at SS, as lost setup. Their worst
 setup slack in release 1.0 is +204.2 ps (beam map) and +302.7 ps (tables), so
 about +84 ps and +182 ps remain. At SS the same paths keep about 60 ps of
-hold. The read paths gain the offset, less 5% derate, because the 240 ps
+hold. The read paths gain the offset, with 5% derate, because the 240 ps
 clock-to-output starts earlier. The worst setup path of release 1.0, the
 FIFO read into ``u_parser.state_q[0]``, is one of them. Read paths keep
 their hold easily (196 ps early clock-to-output against the offset of about
-66 ps at FF).
+68 ps at FF). The read address and enable of the FIFO regfiles are macro
+inputs too, timed to the read clock, and lose setup as the write side does.
+Their slack is taken from the final database of each run.
 
 Routing and repair
 ~~~~~~~~~~~~~~~~~~
@@ -229,7 +241,7 @@ Hold margins by class of endpoint:
 Stage (parasitics)           SRAM inputs   Other        Scheme
 ============================ ============= ============ ==========
 clock tree (placement)       10 ps         0 ps         pin
-global route                 14 ps         5 ps         pin
+global route                 17 ps         5 ps         pin
 routed repair (extracted)    5 ps          5 ps         margin
 ============================ ============= ============ ==========
 
@@ -238,16 +250,19 @@ covers the all-corner session's offset from sign-off and leaves the 4 ps of
 release 1.0 at FF. The estimates of the earlier stages are further off only
 where wires are long. The first routed run lost 12 ps of hold to extraction
 at SRAM inputs, whose nets run across the channel to pins on M4, so that
-class keeps 14 ps on global routes and 10 ps on the placement estimate.
+class keeps 12 + 5 = 17 ps on global routes. Its 10 ps on the placement
+estimate only trims the work left for the repair on global routes.
 Other endpoints are scan inputs and functional paths between nearby flops,
 and input ports. On them the global-route estimate agreed with the routed
 slack within a few ps, and release 1.0's uniform 14 ps buffered about 930
 scan hops that would have kept 0 to 14 ps. They keep 5 ps on global routes
 and none on the placement estimate, where the input ports' reference clock
 is not yet settled and the tree's estimate left surplus port buffers. The
-SRAM class takes its margin as extra hold uncertainty on the macro clock
-pins for the repair only, over the stage's margin for the rest, because
-repair_timing has one margin for all endpoints.
+SRAM class takes its margin as hold uncertainty on every macro clock pin
+for the repair only, because repair_timing has one margin for all
+endpoints. The timer uses a pin's uncertainty in place of the clock's, so
+the pins get 8 ps plus the class margin less the stage margin, and the
+setting is removed right after the repair, before any report or write.
 
 The slew split replaces repair_design, which finds such nets on the extracted
 wires but buffers them with the placement estimate, and so leaves them as
@@ -350,10 +365,11 @@ BUFx2 and XOR2x2 are over 60% of the cells). The gates and tie cells are
 dont_touch with every input on the tie-low net. The flop is a DFFHQNx1 with
 its data input tied low, on the gated clock that most of the registers
 around it share, so that it is clocked and timed, and it is left free
-because a dont_touch flop stops the tree builder. Spare flops are not
-stitched into the scan chains, since they are created after the stitch, so
-no scan hop passes through one and the chains keep their balance. A group
-takes 1.90 um2.
+because a dont_touch flop stops the tree builder. Spare flops are plain
+DFFHQN cells created after the stitch, so no scan hop passes through one,
+the chains keep their balance, and a change that uses one adds a register
+outside the chains. The tie-low net of a group has 35 loads, and neither the
+SDC nor the Liberty views set a fanout limit. A group takes 1.90 um2.
 
 Groups are chosen on the global placement, before legalization, by a greedy
 cover: on a grid of 5 um, the next group goes where it reaches the most
@@ -366,6 +382,11 @@ channels and the middle band of each slice and along the egress, and the
 lane farthest from the middle band (the table-side registers of a north or
 south slice) gets groups of its own. The final stage reports the worst
 distance from any such register to its nearest group.
+
+Spares serve small metal-only fixes after tape-out. A group reaches only the
+registers around it, and its fifteen gates are far fewer than a change of
+the size of the planned ECO (about 232 cells a lane) needs, so that ECO is a
+base-layer change that uses spares only where one happens to fit.
 
 Power grid
 ----------
@@ -740,12 +761,7 @@ nets of the same registers' outputs.
 In the resynthesized netlist the 72 cones hold 1,392 cells, about 232 for
 each lane, because each takes in the section adder and both comparisons. The
 old fan-in gates that drive nothing once the cones are in, 927 cells, are
-removed. A cone cell uses a spare gate where one of the same function and
-drive lies within 20 um of one of its lane's changed registers, nearest
-first, and is a new cell otherwise. A used spare keeps its own master, RVT,
-because a vt swap would change the base layers that a spare exists to keep,
-and the later repairs may still size it. Tie cells and flops of the groups
-are not used, since the tie output holds the other spares' inputs low. Each new cell starts at
+removed. Each new cell starts at
 the centre of its lane's changed registers and is moved ten times to the
 mean place of the cells that it connects to, counting only the driver of a
 cone input net, whose other loads lie elsewhere. It is then legalized with
@@ -754,11 +770,23 @@ placement estimate with every frozen cell dont_touch. No register is added
 or removed, so the scan chains stay whole and balanced, and no macro or pin
 is touched.
 
+Once placed, and before legalization, a new cell gives way to a spare gate of
+the same function and drive that lies within 10 um of it and within 20 um
+of one of its lane's changed registers, nearest first. Matching after
+placement keeps a spare on the path that the cell would have taken, since
+run e1 measured about 2.5 ps of wire delay for each micrometre of detour. A
+used spare keeps its own master, RVT, because a vt swap would change the
+base layers that a spare exists to keep. It is no longer dont_touch, so the
+patch's repair may size it. Tie cells and flops of the groups are not used,
+since the tie output holds the other spares' inputs low.
+
 The patch stage writes the frozen cells that it removes or whose master it
 replaces, and ``scripts/eco_frozen_table`` turns that list, and only that
 list, into the ``except`` list of the ECO's frozen table, before any
-routing. A frozen cell that a later stage moves, resizes or removes is then
-not excepted, and sign-off's frozen check fails on it. Fill is taken out for
+routing. A frozen cell that a later stage moves or removes is then not
+excepted, and sign-off's frozen check fails on it. A resize keeps the cell in
+place, so the check passes it, and sign-off reports it in the figure
+``cells_resized``, which the run record gives. Fill is taken out for
 the new cells and is not listed, since sign-off's placement check leaves
 fill out. ``make signoff`` fails before the ECO's sign-off when the committed
 table differs from the one written from that build's patch list.

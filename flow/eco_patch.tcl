@@ -33,7 +33,14 @@ foreach net [$block getNets] {
 }
 
 # fillers are taken out, so that new cells find free sites
+set fill [dict create]
+foreach inst [$block getInsts] {
+  dict set fill [$inst getName] 1
+}
 remove_fillers
+foreach inst [$block getInsts] {
+  dict unset fill [$inst getName]
+}
 
 # cones of the resynthesized netlist
 set ends {}
@@ -108,27 +115,44 @@ dict for {lane registers} $lane_registers {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-# spare gates of each lane, by function
-# A spare serves only within reach of its lane's changed registers. Run e1
-# used spares 60 um from the cone, and their wires cost about 150 ps.
+# spare gates within reach of each lane, by function
+# A spare serves a lane only within 20 um of one of the lane's changed
+# registers. Run e1 used spares 60 um from the cone, and their wires cost
+# about 150 ps. The pattern leaves out the tie cells, whose outputs hold the
+# other spares' inputs, and the spare flops.
 set dbu [$block getDbUnitsPerMicron]
 set spare_reach [expr {20 * $dbu}]
+set register_places [dict create]
+dict for {lane registers} $lane_registers {
+  dict set register_places $lane [lmap inst $registers {centre $inst}]
+}
 set spares [dict create]
+set spares_in_reach [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_lane(\d+)_gate} [$inst getName] -> lane]} continue
-  if {![info exists lane_centre($lane)]} continue
+  if {![regexp {^spare_\d+_gate\d+$} [$inst getName]]} continue
+  # a spare whose output already drives a net was used by an earlier change
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+  if {[lsearch -exact -not $outputs NULL] >= 0} continue
   lassign [centre $inst] x y
-  lassign $lane_centre($lane) lane_x lane_y
-  if {abs($x - $lane_x) + abs($y - $lane_y) > $spare_reach} continue
   regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} function
-  dict lappend spares $lane,$function $inst
+  dict for {lane places} $register_places {
+    set nearest [lmap place $places {
+      lassign $place register_x register_y
+      expr {abs($x - $register_x) + abs($y - $register_y)}
+    }]
+    set nearest [tcl::mathfunc::min {*}$nearest]
+    if {$nearest > $spare_reach} continue
+    dict lappend spares $lane,$function [list [$inst getName] $x $y]
+    dict lappend spares_in_reach $lane [$inst getName]
+  }
+}
+dict for {key candidates} $spares {
+  dict set spares $key [lsort -index 0 $candidates]
 }
 
 # cone cells
-# A spare of the lane with the same function is used in place, with its vt
-# swapped where it differs. Any other cell is new and is placed later.
-set used_spares {}
-set new_insts {}
+# Every cone cell starts as a new cell. Spares take the place of some of them
+# once the new cells are placed.
 set index 0
 dict for {name cell} $cells {
   lassign $cell master_name lane pins
@@ -136,34 +160,22 @@ dict for {name cell} $cells {
   if {$master eq "NULL"} {
     error "no master $master_name for cone cell $name"
   }
-  regsub {_ASAP7_75t_\w+$} $master_name {} function
-  if {[dict exists $spares $lane,$function] && [llength [dict get $spares $lane,$function]]} {
-    set inst [lindex [dict get $spares $lane,$function] 0]
-    dict set spares $lane,$function [lrange [dict get $spares $lane,$function] 1 end]
-    $inst setDoNotTouch 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-        $iterm disconnect
-      }
-    }
-    if {[[$inst getMaster] getName] ne $master_name} {
-      $inst swapMaster $master
-    }
-    lappend used_spares [$inst getName]
-  } else {
-    set inst [odb::dbInst_create $block $master eco_cell_$index]
-    incr index
-    lappend new_insts [$inst getName]
-  }
+  set inst [odb::dbInst_create $block $master eco_cell_$index]
+  incr index
   foreach {pin net_name} $pins {
     if {![dict exists $net_map $net_name]} {
       dict set net_map $net_name [odb::dbNet_create $block eco_net_[dict size $net_map]]
     }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-      error "[$inst getName] ([$master getName]) has no pin $pin"
+      error "[$inst getName] ($master_name) has no pin $pin"
     }
     $iterm connect [dict get $net_map $net_name]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "cone cell $name leaves input [[$iterm getMTerm] getName] of [$inst getName] open"
+    }
   }
   dict set cells $name [list $master_name $lane $pins [$inst getName]]
 }
@@ -244,7 +256,6 @@ while {[llength $work]} {
 set spread [dict create]
 dict for {name cell} $cells {
   lassign $cell - lane - inst_name
-  if {[lsearch -exact $new_insts $inst_name] < 0} continue
   lassign $lane_centre($lane) x y
   dict set spread $inst_name [list $x $y]
 }
@@ -287,23 +298,88 @@ for {set pass 0} {$pass < 10} {incr pass} {
   }
 }
 
+dict for {inst_name place} $spread {
+  [$block findInst $inst_name] setLocation {*}$place
+}
+
+# spare gates in place of placed new cells
+# Cells are taken in order of cone cell name and each gets the nearest free
+# spare of its function and drive, ties by name. The spare keeps its own
+# master and place, because a metal-only change must leave the base layers
+# alone, and the new cell is removed.
+# a spare farther off than 10 um adds over 25 ps of wire at run e1's 2.5 ps per um
+set spare_offset [expr {10 * $dbu}]
+set spare_distances [dict create]
+set spare_cells [dict create]
+set lane_spares_used [dict create]
+foreach name [lsort [dict keys $cells]] {
+  lassign [dict get $cells $name] master_name lane pins inst_name
+  regsub {_ASAP7_75t_\w+$} $master_name {} function
+  if {![dict exists $spares $lane,$function]} continue
+  set inst [$block findInst $inst_name]
+  lassign [centre $inst] x y
+  set spare_name ""
+  set spare_distance 0
+  foreach candidate [dict get $spares $lane,$function] {
+    lassign $candidate candidate_name spare_x spare_y
+    if {[dict exists $spare_distances $candidate_name]} continue
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$distance > $spare_offset} continue
+    if {$spare_name eq "" || $distance < $spare_distance} {
+      set spare_name $candidate_name
+      set spare_distance $distance
+    }
+  }
+  if {$spare_name eq ""} continue
+
+  set spare [$block findInst $spare_name]
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set pin [[$iterm getMTerm] getName]
+    set spare_iterm [$spare findITerm $pin]
+    if {$spare_iterm eq "NULL"} {
+      error "spare $spare_name ([[$spare getMaster] getName]) has no pin $pin for cone cell $name"
+    }
+    $iterm disconnect
+    $spare_iterm connect $net
+  }
+  odb::dbInst_destroy $inst
+  dict unset spread $inst_name
+  dict set cells $name [list $master_name $lane $pins $spare_name]
+  dict set spare_distances $spare_name $spare_distance
+  dict set spare_cells $spare_name $name
+  dict incr lane_spares_used $lane
+}
+set used_spares [dict keys $spare_distances]
+
+# legalization with every frozen cell locked
+# Used spares are locked too, but are kept apart from the frozen list, since
+# repair may size or remove them.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {![dict exists $spare_distances [$inst getName]]} {
+      lappend locked $inst
+    }
   }
 }
 dict for {inst_name place} $spread {
-  set inst [$block findInst $inst_name]
-  $inst setLocation {*}$place
-  $inst setPlacementStatus PLACED
+  [$block findInst $inst_name] setPlacementStatus PLACED
 }
 detailed_placement
 
 # sizing and buffering of the new cones
 # The cones come from synthesis without wires or sizes, so they are repaired
-# on the placement estimate before routing, with every frozen cell untouched.
+# on the placement estimate before routing. Every frozen cell is dont_touch
+# except the used spares, which now belong to the cones and may be sized.
 # Cells that repair adds or sizes are legalized again, the rest stay locked.
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -324,9 +400,26 @@ set setup_after [sta::worst_slack -max]
 foreach inst $touched {
   $inst setDoNotTouch 0
 }
+# A used spare that repair sized is unlocked, because its new width can
+# overlap its neighbours. It is listed as a frozen cell with another master,
+# so its move is not counted below. The unsized ones keep their place.
+set resized_spares {}
+foreach name $used_spares {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $old_places $name] 1]} {
+    $inst setPlacementStatus PLACED
+    lappend resized_spares $name
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach name $used_spares {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 global_connect
 check_placement -verbose
@@ -339,8 +432,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_places $name]} {
     lassign [dict get $old_places $name] location master
-    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
-    if {$location ne [$inst getLocation]} {
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] && $name ni $used_spares} continue
+    if {$location ne [$inst getLocation] && $name ni $resized_spares} {
       lappend moved $name
     }
   }
@@ -368,14 +461,37 @@ foreach name [dict keys $dirty] {
 set channel [open $reports/dirty_nets.txt w]
 puts $channel [join [lsort [dict keys $dirty]] \n]
 close $channel
+
+# frozen cells that the patch removed or gave another master
+# This list becomes the except list of the ECO's frozen table. Fill is left
+# out, since remove_fillers takes it all out and sign-off's placement check
+# does not look at fill.
+set swept [dict create]
+foreach name $removed {
+  dict set swept $name 1
+}
+set patch_list {}
+dict for {name place} $old_places {
+  if {[dict exists $fill $name]} continue
+  set inst [$block findInst $name]
+  if {[dict exists $swept $name] || $inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $place 1]} {
+    lappend patch_list $name
+  }
+}
 set channel [open $reports/removed_cells.txt w]
-puts $channel [join [lsort $removed] \n]
+puts $channel [join [lsort $patch_list] \n]
 close $channel
 
 set report [open $reports/patch.txt w]
 puts $report "changed registers       [llength $ends]"
 puts $report "cone cells              [dict size $cells]"
 puts $report "spare gates used        [llength $used_spares]"
+if {[llength $used_spares]} {
+  set distances [lmap name $used_spares {expr {double([dict get $spare_distances $name]) / $dbu}}]
+  puts $report [format "spare distance um       %.2f worst, %.2f mean" [tcl::mathfunc::max {*}$distances] \
+    [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]]
+}
+puts $report "spare gates resized     [llength $resized_spares]"
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $old_places [$inst getName]]} {
@@ -384,11 +500,34 @@ foreach inst [$block getInsts] {
 }
 puts $report "cells added             $added"
 puts $report "cells removed           [llength $removed]"
+puts $report "frozen cells listed     [llength $patch_list]"
 puts $report "frozen cells moved      [llength $moved]"
 puts $report "nets to route again     [dict size $dirty]"
 puts $report [format "setup at SS, placement  %.1f ps before repair, %.1f ps after" $setup_before $setup_after]
 puts $report ""
-puts $report "spare gates used: [lsort $used_spares]"
+puts $report "lane  spare gates in reach  used"
+dict for {lane registers} $lane_registers {
+  set reach 0
+  if {[dict exists $spares_in_reach $lane]} {
+    set reach [llength [dict get $spares_in_reach $lane]]
+  }
+  set used 0
+  if {[dict exists $lane_spares_used $lane]} {
+    set used [dict get $lane_spares_used $lane]
+  }
+  puts $report [format "%-5s %20d  %4d" $lane $reach $used]
+}
+puts $report ""
+if {[llength $used_spares]} {
+  puts $report "spare gate            cone cell             distance um  master"
+  foreach name [lsort -dictionary $used_spares] {
+    set inst [$block findInst $name]
+    set master [expr {$inst eq "NULL" ? "removed" : [[$inst getMaster] getName]}]
+    puts $report [format "%-21s %-21s %11.2f  %s" $name [dict get $spare_cells $name] \
+      [expr {double([dict get $spare_distances $name]) / $dbu}] $master]
+  }
+  puts $report ""
+}
 puts $report "frozen cells moved: [lsort $moved]"
 close $report
 

@@ -41,7 +41,7 @@ proc is_buffer {master_name} {
 # the kit's delay cells to it, so a delay cell counts as a hold buffer whatever its name.
 set origins {
   hold {^hold[0-9]+$}
-  {clock tree} {^(clkbuf|clkload|delaybuf|sram_clkbuf)}
+  {clock tree} {^(clkbuf|clkload|delaybuf|sram_clkbuf|sram_clktap)}
   {port buffers} {^(input|output)[0-9]+$}
   {repair_design} {^(place|wire|load_slew|split|rebuffer|max_length|fanout)[0-9]+$}
   {spare cells} {^spare_}
