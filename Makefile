@@ -87,11 +87,27 @@ $(BUILD)/fix/inputs.sha256: $(BUILD)/route/cps.odb $(BUILD)/extract/cps.spef flo
 $(BUILD)/fix/cps.odb: $(BUILD)/route/cps.odb $(BUILD)/fix/inputs.sha256
 	CPS_SPEF=$(BUILD)/extract/cps.spef $(run_stage) flow/route_fix.tcl
 
-# final database, gds and parasitics
-$(BUILD)/final/inputs.sha256: $(BUILD)/fix/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE
+# second routed repair
+# The clock edits of the routed repair come after its hold repair, so they can
+# leave a few hold misses (run r5 record). The repaired database is extracted
+# and repaired once more, which finds no clock to edit the second time.
+$(BUILD)/reextract/inputs.sha256: $(BUILD)/fix/cps.odb flow/extract.tcl $(SETTINGS) FORCE
 	@$(hash_inputs)
 
-$(BUILD)/final/cps.odb: $(BUILD)/fix/cps.odb $(BUILD)/final/inputs.sha256
+$(BUILD)/reextract/cps.spef: $(BUILD)/fix/cps.odb $(BUILD)/reextract/inputs.sha256
+	$(run_stage) flow/extract.tcl
+
+$(BUILD)/refix/inputs.sha256: $(BUILD)/fix/cps.odb $(BUILD)/reextract/cps.spef flow/route_fix.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/refix/cps.odb: $(BUILD)/fix/cps.odb $(BUILD)/refix/inputs.sha256
+	CPS_SPEF=$(BUILD)/reextract/cps.spef $(run_stage) flow/route_fix.tcl
+
+# final database, gds and parasitics
+$(BUILD)/final/inputs.sha256: $(BUILD)/refix/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(BUILD)/final/cps.odb: $(BUILD)/refix/cps.odb $(BUILD)/final/inputs.sha256
 	$(run_stage) flow/final.tcl
 
 # hand-off views

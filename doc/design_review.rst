@@ -311,9 +311,10 @@ sections of the plan alone, before run r5 was routed.
      - The routed clock edits come after the routed hold repair, which
        leaves 5 ps against the 4 ps target, and can move arrivals by a few ps.
      - high
-     - None in this respin. The edits and their order are those of release
-       1.0, whose sign-off held +4.5 ps at FF. Sign-off judges the result.
-     - sign-off hold at FF, run r5
+     - Run r5 showed it: three endpoints at -0.8 ps at FF after the edits.
+       A second pass of the routed repair, on its own extraction of the
+       repaired routes, repairs them and finds no clock to edit.
+     - run r5 record, sign-off hold at FF +4.7 ps
    * - H9
      - The routed clock slew fix is judged at TT, while a pin can be slower
        at SS.

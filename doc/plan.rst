@@ -264,6 +264,11 @@ endpoints. The timer uses a pin's uncertainty in place of the clock's, so
 the pins get 8 ps plus the class margin less the stage margin, and the
 setting is removed right after the repair, before any report or write.
 
+The clock edits of that stage come after its hold repair, so they can leave
+a few hold misses (three at -0.8 ps at FF in run r5). The repaired database
+is therefore extracted and repaired once more by the same script, which
+finds no clock to edit the second time.
+
 The slew split replaces repair_design, which finds such nets on the extracted
 wires but buffers them with the placement estimate, and so leaves them as
 they are. A split net's wires are routed again, so its pins must end inside

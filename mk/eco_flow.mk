@@ -69,10 +69,22 @@ $(ECO)/fix/inputs.sha256: $(ECO)/route/cps.odb $(ECO)/extract/cps.spef flow/rout
 $(ECO)/fix/cps.odb: $(ECO)/route/cps.odb $(ECO)/fix/inputs.sha256
 	CPS_SPEF=$(ECO)/extract/cps.spef $(run_stage) flow/route_fix.tcl
 
-$(ECO)/final/inputs.sha256: $(ECO)/fix/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE
+$(ECO)/reextract/inputs.sha256: $(ECO)/fix/cps.odb flow/extract.tcl $(SETTINGS) FORCE
 	@$(hash_inputs)
 
-$(ECO)/final/cps.odb: $(ECO)/fix/cps.odb $(ECO)/final/inputs.sha256
+$(ECO)/reextract/cps.spef: $(ECO)/fix/cps.odb $(ECO)/reextract/inputs.sha256
+	$(run_stage) flow/extract.tcl
+
+$(ECO)/refix/inputs.sha256: $(ECO)/fix/cps.odb $(ECO)/reextract/cps.spef flow/route_fix.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(ECO)/refix/cps.odb: $(ECO)/fix/cps.odb $(ECO)/refix/inputs.sha256
+	CPS_SPEF=$(ECO)/reextract/cps.spef $(run_stage) flow/route_fix.tcl
+
+$(ECO)/final/inputs.sha256: $(ECO)/refix/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(ECO)/final/cps.odb: $(ECO)/refix/cps.odb $(ECO)/final/inputs.sha256
 	$(run_stage) flow/final.tcl
 
 $(ECO)/views/inputs.sha256: $(ECO)/final/cps.odb flow/views.tcl flow/views_timing.tcl $(SETTINGS) $(SDC) FORCE

@@ -39,6 +39,10 @@ e2    8393cbb     sign-off         +5.5     0.0          +5.4      0          0 
 1.0   0ae8adf     sign-off, both   +5.1     0.0          +4.5      0          0     release: r4 and e2
       clean       designs          +5.5                  +5.4                       again, byte for byte
       checkout
+r5    5b9dc2e     sign-off,        +12.9    0.0          +4.7      0          0     9,376 placed, 62,684
+      with        failed drop                                                       cells, 1,584 spares,
+      second                                                                        1,693 hold buffers
+      pass
 ===== =========== ================ ======== ============ ========= ========== ===== ==================
 
 .. toctree::
@@ -54,3 +58,4 @@ e2    8393cbb     sign-off         +5.5     0.0          +5.4      0          0 
    e1_eco_first
    e2_eco
    release_1_0
+   r5_respin

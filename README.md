@@ -20,6 +20,15 @@ own checks passed on each design (`runs/release_1_0.rst`). The rebuilt
 databases equal those of run r4 (frozen, `runs/r4_closure.rst`) and run e2
 (ECO, `runs/e2_eco.rst`) byte for byte, so the layout above is also r4's.
 
+Since release 1.0 the flow has been changed for a base-layer respin of the
+same frozen RTL (run r5, `runs/r5_respin.rst`, and its ECO, run e3,
+`runs/e3_eco.rst`): the SRAM clocks are placed ahead of the registers that
+write them, hold is repaired with margins by class of endpoint, spare groups
+stand within 20 um of every lane, builder and egress register, and the ECO's
+frozen table is written from the patch stage's own list. Release 1.0 stays
+buildable from its own checkout (tag v1.0). The target table below is still
+release 1.0's, because no release has yet been made of the respin.
+
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
 10,393.2 um2 of macros, at 54% starting utilization and 2:1
@@ -95,12 +104,12 @@ past its 20 minutes.
 |---|---|
 | `make synth` | `build/cps/synth/cps.v` |
 | `make floorplan`, `power`, `place` | `build/cps/<stage>/cps.odb` |
-| `make cts`, `route`, `fix`, `final` | clock tree, routing, slew, setup, hold and clock repair on the extracted routes, final database and GDS |
+| `make cts`, `route`, `fix`, `final` | clock tree, routing, slew, setup, hold and clock repair on the extracted routes (twice, the second pass on the repaired routes), final database and GDS |
 | `make views` | hand-off views of the frozen design in `build/cps/views/` |
 | `make eco-src`, `eco-synth` | the RTL and testbench with `eco/*.patch` applied in `build/cps_eco/src/`, and their synthesis |
 | `make eco-cones`, `eco-patch`, `eco-route`, `eco-fix`, `eco-final` | the ECO on the frozen final database, one checkpoint a stage in `build/cps_eco/<stage>/` |
 | `make eco-views` | hand-off views of the ECO design in `build/cps_eco/views/` |
-| `make eco-frozen-table` | rewrites `signoff/cps_eco.frozen.toml` from both final layouts |
+| `make eco-frozen-table` | rewrites `signoff/cps_eco.frozen.toml` from the patch stage's list of the frozen cells that it removes or replaces; `make signoff` stops the ECO's sign-off when the committed table differs from its build's |
 | `make signoff` | both designs to their views, the sign-off command and the project's own checks on each |
 
 Each stage reads the previous stage's database and is redone only when the
