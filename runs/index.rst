@@ -43,6 +43,9 @@ r5    5b9dc2e     sign-off,        +12.9    0.0          +4.7      0          0 
       with        failed drop                                                       cells, 1,584 spares,
       second                                                                        1,693 hold buffers
       pass
+e3    e054e76     routing          n/a      n/a          n/a       0          0     ECO: 1,289 cells
+      on r5                                                                         added, 103 spares
+                                                                                    used, 927 removed
 ===== =========== ================ ======== ============ ========= ========== ===== ==================
 
 .. toctree::
@@ -59,3 +62,4 @@ r5    5b9dc2e     sign-off,        +12.9    0.0          +4.7      0          0 
    e2_eco
    release_1_0
    r5_respin
+   e3_eco

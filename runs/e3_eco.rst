@@ -1,0 +1,71 @@
+e3: numPrbc = 0 ECO on run r5, with spare gates
+================================================
+
+Run e3 is the ECO stages run by make (``make eco-views THREADS=8``) on run
+r5's final database, with the commits of the r5 record. The RTL patch, the
+resynthesized netlist and the cones are those of run e2, since the frozen
+netlist is unchanged. What changed is the placement it lands on, with spare
+groups within reach of every lane register, and the patch stage, which now
+matches spares to the placed cone cells (plan, ECO implementation).
+
+Patch
+-----
+
+.. code-block:: text
+
+   changed registers       72
+   cone cells              1392
+   spare gates used        103
+   spare distance um       9.96 worst, 7.93 mean
+   spare gates resized     0
+   cells added             1289
+   cells removed           927
+   frozen cells listed     927
+   frozen cells moved      0
+   nets to route again     1843
+   setup at SS, placement  21.6 ps before repair, 21.6 ps after
+
+========= ===================== ======
+Lane      Spare gates in reach  Used
+========= ===================== ======
+0         60                    13
+1         54                    13
+2         105                   38
+3         45                    11
+4         45                    15
+5         75                    13
+========= ===================== ======
+
+Each placed cone cell took a spare gate of its function and drive within
+10 um of it, where one was free, so 103 of the 1,392 cone cells are spares
+and 1,289 are new cells. In run e2 no spare lay within reach and none was
+used. The used spares keep their RVT masters, and the patch's repair sized
+none of them, since the cones met timing on the placement estimate with
+21.6 ps to spare (e2: -16.0 ps, on frozen paths). The frozen table's
+``except`` list was written from the patch stage's own list of the frozen
+cells that it removes or replaces (``make eco-frozen-table``), before
+routing. It holds the same 927 names as run e2's, because the frozen
+netlist and the cones are the same, and nothing else.
+
+Routing
+-------
+
+.. code-block:: text
+
+   nets routed again       1843
+   router violations       0
+   antenna violations      0
+   all nets routed         1
+
+The incremental detailed route took eight passes, from 2,054 markers after
+the first to none, each pass walking the whole die.
+
+Not run yet
+-----------
+
+When this record was written the routed repair of the ECO was still
+running. Its repair, second pass, final stage, views and the ECO's sign-off
+and own checks were not run, so the ECO goals (cells added, nets rerouted)
+and its timing and drop are not yet known. The ECO's sign-off will read the
+same grid as r5's and is expected to fail the same drop check at the gate
+cluster, which the ECO does not touch.
