@@ -60,12 +60,41 @@ Routing
 The incremental detailed route took eight passes, from 2,054 markers after
 the first to none, each pass walking the whole die.
 
+Routed repair
+-------------
+
+.. code-block:: text
+
+   before, extracted parasitics
+   corner  setup wns ps  setup tns ps  hold wns ps  hold tns ps
+   FF             194.2           0.0         -5.3         -5.3
+   SS              13.1           0.0          2.8          0.0
+   TT             142.7           0.0         -1.2         -1.2
+
+   after, extracted parasitics and estimates on the new nets
+   corner  setup wns ps  setup tns ps  hold wns ps  hold tns ps
+   FF             194.2           0.0          5.2          0.0
+   SS              13.1           0.0         20.3          0.0
+   TT             142.7           0.0         10.6          0.0
+
+   new cells               6
+   nets routed again       13
+   router violations       0
+
+The first routed repair added five hold buffers and split one signal net
+(``net7708``, 256.1 ps), with no clock edit. Two nets of one load over 80%
+of the slew limit were left, the same ``_029605_`` (270.1 ps) as in r5 and
+``clip_entry[7]`` (256.8 ps).
+
 Not run yet
 -----------
 
-When this record was written the routed repair of the ECO was still
-running. Its repair, second pass, final stage, views and the ECO's sign-off
-and own checks were not run, so the ECO goals (cells added, nets rerouted)
-and its timing and drop are not yet known. The ECO's sign-off will read the
-same grid as r5's and is expected to fail the same drop check at the gate
-cluster, which the ECO does not touch.
+When this record was written the second pass of the routed repair was
+running. It found no setup or hold to repair, but the two nets of one load
+that it cannot split still send it through a whole incremental detailed
+route, which takes about 25 minutes for nothing. Its final stage, views and
+the ECO's sign-off and own checks were not run, so the ECO goals (cells
+added and nets rerouted as sign-off counts them) and its timing and drop
+are not yet known. The ECO's sign-off will read the same grid as r5's and
+is expected to fail the same drop check at the gate cluster, which the ECO
+does not touch.
