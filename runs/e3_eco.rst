@@ -86,15 +86,30 @@ The first routed repair added five hold buffers and split one signal net
 of the slew limit were left, the same ``_029605_`` (270.1 ps) as in r5 and
 ``clip_entry[7]`` (256.8 ps).
 
-Not run yet
------------
+Second pass and final stage
+---------------------------
 
-When this record was written the second pass of the routed repair was
-running. It found no setup or hold to repair, but the two nets of one load
-that it cannot split still send it through a whole incremental detailed
-route, which takes about 25 minutes for nothing. Its final stage, views and
-the ECO's sign-off and own checks were not run, so the ECO goals (cells
-added and nets rerouted as sign-off counts them) and its timing and drop
-are not yet known. The ECO's sign-off will read the same grid as r5's and
-is expected to fail the same drop check at the gate cluster, which the ECO
-does not touch.
+The second pass of the routed repair found no setup or hold to repair, but
+the two nets of one load that it cannot split still sent it through a whole
+incremental detailed route (three passes, no change). That trigger should
+leave out nets that it leaves alone. The final stage, one corner a session:
+
+.. code-block:: text
+
+   corner  setup wns ps  setup tns ps  hold wns ps  hold tns ps
+   SS              14.7           0.0         20.3          0.0
+   TT             143.1           0.0         10.6          0.0
+   FF             194.4           0.0          5.1          0.0
+
+The views were written. Every lane, builder and egress register still has a
+spare group within 16.4 um.
+
+Not run
+-------
+
+The ECO's sign-off and own checks were not run before this record was
+written, so the ECO goals as sign-off counts them (cells added, nets
+rerouted), the frozen check with the new except list, and the ECO's drop
+are not known. The ECO's sign-off reads the same grid as r5's and is
+expected to fail the same drop check at the gate cluster, which the ECO does
+not touch.

@@ -43,7 +43,7 @@ r5    5b9dc2e     sign-off,        +12.9    0.0          +4.7      0          0 
       with        failed drop                                                       cells, 1,584 spares,
       second                                                                        1,693 hold buffers
       pass
-e3    e054e76     routed repair    +13.1    0.0          +5.2      0          0     ECO: 1,289 cells
+e3    e054e76     final stage      +14.7    0.0          +5.1      0          0     ECO: 1,289 cells
       on r5                                                                         added, 103 spares
                                                                                     used, 927 removed
 ===== =========== ================ ======== ============ ========= ========== ===== ==================
