@@ -241,7 +241,8 @@ Respin review
 
 The SRAM clock offset, the hold margins by class, the spare groups and the
 ECO's frozen table were reviewed from the requirements and the changed
-sections of the plan alone, before run r5 was routed.
+sections of the plan alone, before run r5 was routed. H18 and H19 were found
+by run r5's sign-off and its reports, not by the review.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +375,17 @@ sections of the plan alone, before run r5 was routed.
      - None needed: the routed repair takes fill out before it places and
        puts it back after.
      - run e3
+   * - H18
+     - Seventeen SRAM clock tap buffers beside the gates of the cluster at
+       the die centre, each switching a branch of up to 140 um every cycle,
+       gave 2.31% of static drop on VDD and 2.23% on VSS there.
+     - high
+     - Each tap stands 25 um from its driver on the line to its pin buffer.
+     - run r6 (release 1.1), sign-off drop
+   * - H19
+     - The routed repair left a net of one load at 84% of the slew limit,
+       since it splits nets across their loads, and the second pass then
+       routed the whole die again for it.
+     - medium
+     - A net of one load gets a repeater halfway between driver and load.
+     - run r6 (release 1.1), sign-off slew

@@ -145,9 +145,15 @@ LVT buffers, wire estimated on M5. The SRAM clock pins are taken off the nets
 before the tree is built, since the tree builder would otherwise give the
 macros a tree of their own clocked well ahead of the flops. After it each pin
 is hung on its own domain's tree through a branch of two buffers, a BUFx8
-tap beside the driver of a tree net and a BUFx12 6 um outside the pin edge,
-so that the long wire between them is driven by the tap and the tree net
-takes only one more input. The pin buffer is the largest clock buffer
+tap on a tree net and a BUFx12 6 um outside the pin edge, so that the long
+wire between them is driven by the tap and the tree net takes only one more
+input. The tap stands 25 um from the tree net's driver on the line to the
+pin buffer (halfway where the two are closer than 50 um). Most chosen
+drivers are gates of the cluster at the die centre, and run r5, with every
+tap beside its driver, read 2.31% of static drop there against 1.65% in
+release 1.0, because each tap switches its long branch every cycle. The
+cluster then keeps only the 25 um stubs, and the branch current is spread
+along the lines to the macros. The pin buffer is the largest clock buffer
 because a BUFx4 took 75 ps into the macro clock pin at SS. Of the domain's
 tree nets, the eight whose driver arrival, plus 15 ps for each buffer and
 0.15 ps for each micrometre of wire, comes closest to the pin's target are
@@ -228,7 +234,8 @@ four kinds of change, in this order:
   any corner has the far half of its loads, split across the longer side of
   their box, moved to a buffer at that half's centroid. Where the driver is a
   buffer, the new buffer is a copy of it on the same input net, so the stage
-  count is unchanged;
+  count is unchanged. A net of one load gets a BUFx4 repeater halfway between
+  driver and load (run r5 left one at 84% of the limit);
 * setup is repaired with a margin of 5 ps at SS;
 * hold is repaired with a margin of 5 ps at every endpoint (below);
 * every clock pin whose routed slew exceeds 55 ps at TT, against the limit of

@@ -359,26 +359,38 @@ foreach entry $sram_trees {
   $branch setSigType CLOCK
   [$tap findITerm Y] connect $branch
   [$buffer findITerm A] connect $branch
-  lappend sram_buffers [list $iterm $tap [ranked_nets $nets $x $pin_y $target $candidates] $writer_mean $target]
+  lappend sram_buffers [list $iterm $tap [ranked_nets $nets $x $pin_y $target $candidates] $writer_mean $target $buffer]
   incr index
 }
 
-proc hang_tap {tap net} {
+# Each tap switches its long branch every cycle. Beside the gate cluster the
+# seventeen taps raised the static drop there over the limit (run r5 record),
+# so a tap stands on the line from its driver to its pin buffer, a set distance
+# from the driver, and the driver keeps only the short stub to the tap's input.
+set tap_standoff 25.0
+proc hang_tap {tap net buffer} {
+  global tap_standoff dbu
   set input [$tap findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
   $input connect $net
-  set driver [[net_driver $net] getInst]
-  set box [$driver getBBox]
-  $tap setLocation [$box xMax] [$box yMin]
+  lassign [centre [[net_driver $net] getInst]] driver_x driver_y
+  lassign [centre $buffer] buffer_x buffer_y
+  set length [expr {abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)}]
+  set fraction 0.0
+  if {$length > 0} {
+    set fraction [expr {min(0.5, $tap_standoff * $dbu / $length)}]
+  }
+  $tap setLocation [expr {round($driver_x + $fraction * ($buffer_x - $driver_x))}] \
+    [expr {round($driver_y + $fraction * ($buffer_y - $driver_y))}]
 }
 
 set trials [dict create]
 for {set trial 0} {$trial < $candidates} {incr trial} {
   foreach entry $sram_buffers {
-    lassign $entry iterm tap ranked
-    hang_tap $tap [lindex [lindex $ranked [expr {min($trial, [llength $ranked] - 1)}]] 0]
+    lassign $entry iterm tap ranked writer_mean target buffer
+    hang_tap $tap [lindex [lindex $ranked [expr {min($trial, [llength $ranked] - 1)}]] 0] $buffer
   }
   estimate_parasitics -placement
   foreach entry $sram_buffers {
@@ -389,7 +401,7 @@ for {set trial 0} {$trial < $candidates} {incr trial} {
 
 set sram_report {}
 foreach entry $sram_buffers {
-  lassign $entry iterm tap ranked writer_mean target
+  lassign $entry iterm tap ranked writer_mean target buffer
   set best 0
   set arrivals [dict get $trials [pin_name $iterm]]
   for {set trial 0} {$trial < [llength $ranked]} {incr trial} {
@@ -398,8 +410,8 @@ foreach entry $sram_buffers {
     }
   }
   lassign [lindex $ranked $best] net distance
-  hang_tap $tap $net
-  lappend sram_report [list $iterm $net [microns $distance] $writer_mean $target]
+  hang_tap $tap $net $buffer
+  lappend sram_report [list $iterm $net [microns $distance] $writer_mean $target $tap]
 }
 
 # the port budgets count from the tree's mean arrival
@@ -551,12 +563,13 @@ puts $report "standard cells          $cells"
 puts $report "slvt share              [format %.3f [expr {double($slvt) / $cells}]]"
 puts $report ""
 puts $report "sram clock offset ps    [format %.1f $sram_clock_offset]"
-puts $report "sram clock pin, tree net, driver distance um, writers' mean ps, target ps, pin arrival ps, offset ps"
+puts $report "sram clock pin, tree net, driver distance um, writers' mean ps, target ps, pin arrival ps, offset ps, tap x y um"
 foreach entry $sram_report {
-  lassign $entry iterm net distance writer_mean target
+  lassign $entry iterm net distance writer_mean target tap
   set pin_arrival [arrival $iterm]
-  puts $report [format "%s %s %.1f %.1f %.1f %.1f %.1f" [pin_name $iterm] [$net getName] $distance $writer_mean $target \
-    $pin_arrival [expr {$writer_mean - $pin_arrival}]]
+  lassign [centre $tap] tap_x tap_y
+  puts $report [format "%s %s %.1f %.1f %.1f %.1f %.1f %.1f %.1f" [pin_name $iterm] [$net getName] $distance $writer_mean $target \
+    $pin_arrival [expr {$writer_mean - $pin_arrival}] [microns $tap_x] [microns $tap_y]]
 }
 puts $report ""
 puts $report "split leaf, registers, worst slew ps before"

@@ -225,30 +225,35 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
         lappend sinks $iterm
       }
     }
-    if {[llength $sinks] < 2} {
-      lappend split_nets [list $net_name [dict get $slow_signal_nets $net_name] "one load, left"]
-      continue
-    }
-    set groups [split_sinks $sinks]
     lassign [centre [$driver getInst]] driver_x driver_y
-    set far_index 0
-    set far_distance -1
-    foreach group $groups index {0 1} {
-      lassign [group_centre $group] x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $far_distance} {
-        set far_distance $distance
-        set far_index $index
+    if {[llength $sinks] == 1} {
+      # a net of one load has no far half, so it gets a repeater halfway along
+      lassign [centre [[lindex $sinks 0] getInst]] load_x load_y
+      set far_group [list [list [lindex $sinks 0] $load_x $load_y]]
+      set buffer_x [expr {round(($driver_x + $load_x) / 2.0)}]
+      set buffer_y [expr {round(($driver_y + $load_y) / 2.0)}]
+    } else {
+      set groups [split_sinks $sinks]
+      set far_index 0
+      set far_distance -1
+      foreach group $groups index {0 1} {
+        lassign [group_centre $group] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $far_distance} {
+          set far_distance $distance
+          set far_index $index
+        }
       }
+      set far_group [lindex $groups $far_index]
+      lassign [group_centre $far_group] buffer_x buffer_y
     }
-    set far_group [lindex $groups $far_index]
 
     set driver_inst [$driver getInst]
     set driver_master [[$driver_inst getMaster] getName]
     set slew_index [free_index $slew_index slewbuf_fix_ slewnet_fix_]
     set buffer_name slewbuf_fix_$slew_index
     set buffer_net slewnet_fix_$slew_index
-    if {[regexp {^BUF} $driver_master]} {
+    if {[regexp {^BUF} $driver_master] && [llength $sinks] > 1} {
       set buffer_master $driver_master
       set input_net [[$driver_inst findITerm A] getNet]
       set how "copy of $driver_master on [$input_net getName]"
@@ -271,9 +276,8 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
     if {$moved_net eq "NULL" || [llength [$moved_net getITerms]] != [llength $far_group] + 1} {
       error "split of $net_name left $buffer_net without its [llength $far_group] loads and driver"
     }
-    lassign [group_centre $far_group] x y
     set buffer [$block findInst $buffer_name]
-    $buffer setLocation $x $y
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     lappend split_nets [list $net_name [dict get $slow_signal_nets $net_name] \
       "[llength $far_group] of [llength $sinks] loads to $buffer_name, $how"]
