@@ -283,7 +283,10 @@ they are. A split net's wires are routed again, so its pins must end inside
 estimate reads low on long clock leaves (54.4 ps at SS after the tree,
 60.3 ps at TT once routed, on one leaf of run r2), so the routed check is the
 one that counts. Cells that were already placed are locked in that stage, and
-only the nets of new, moved and resized cells are routed again. The clock
+only the nets of new, moved and resized cells are routed again, with those of
+every cell within 1.5 um of them in the row or in the rows beside it. Without
+the neighbours, the router of run r6 stopped with DRT-1231 (a pin without
+access point) at a scan enable pin of a net that the repair had not touched. The clock
 edits come after the hold repair, because the timer's parasitics cannot
 follow cells created directly in the database, so the final stage's timing
 and the sign-off run judge their effect on hold. The slew splits are made

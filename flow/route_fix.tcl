@@ -15,6 +15,7 @@ foreach corner $corners {
 
 read_db $::env(CPS_IN)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # parasitics extracted from the routed database in a session of their own
 # They are read ahead of the constraints, because the port budgets take their
@@ -187,6 +188,7 @@ set setup_margin 5
 set worst_setup [sta::worst_slack -scene $setup_corner -max]
 
 set split_nets {}
+set neighbours [dict create]
 if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $slow_clock_nets] > 0 || [dict size $slow_signal_nets] > 0} {
   set open_inputs [open_input_count]
   set old_insts [dict create]
@@ -356,6 +358,7 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
 
   # cells that are new, moved or resized, and nets that gained or lost a pin,
   # lose their wires and are routed again
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $old_insts $name]} {
@@ -365,10 +368,50 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
     } else {
       incr new_cells
     }
+    lappend changed $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set dirty [$net getName] $net
+      }
+    }
+  }
+
+  # neighbours of changed cells
+  # A new cell beside an old one can leave an old wire's pin access unusable,
+  # and the router then stops with DRT-1231 on a net that was not touched
+  # (run r6, at a scan enable pin). Cells within 1.5 um in the row, or in the
+  # rows above and below, lose their wires too.
+  set bin_size [expr {5 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]" $inst
+  }
+  set reach_x [expr {round(1.5 * $dbu)}]
+  set reach_y [expr {round(0.3 * $dbu)}]
+  set neighbours [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set bin_x [expr {$x0 / $bin_size - 1}]} {$bin_x <= $x1 / $bin_size} {incr bin_x} {
+      for {set bin_y [expr {$y0 / $bin_size - 1}]} {$bin_y <= $y1 / $bin_size} {incr bin_y} {
+        if {![dict exists $bins $bin_x,$bin_y]} continue
+        foreach other [dict get $bins $bin_x,$bin_y] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+          dict set neighbours [$other getName] 1
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set dirty [$net getName] $net
+            }
+          }
+        }
       }
     }
   }
@@ -427,6 +470,7 @@ puts $report ""
 puts $report "setup margin ps         $setup_margin"
 puts $report "hold margin ps          $hold_margin"
 puts $report "new cells               $new_cells"
+puts $report "neighbour cells         [dict size $neighbours]"
 puts $report "nets routed again       [dict size $dirty]"
 puts $report "router violations       $violations"
 close $report
