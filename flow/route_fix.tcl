@@ -80,86 +80,6 @@ proc net_driver {net} {
   return NULL
 }
 
-# cells within 1.5 um of the given cells in their row or in the rows beside
-# them, and the signal nets of those cells
-proc neighbour_nets {insts} {
-  global dbu
-  set block [ord::get_db_block]
-  set bin_size [expr {5 * $dbu}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]" $inst
-  }
-  set reach_x [expr {round(1.5 * $dbu)}]
-  set reach_y [expr {round(0.3 * $dbu)}]
-  set cells [dict create]
-  set nets [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set y1 [expr {[$box yMax] + $reach_y}]
-    for {set bin_x [expr {$x0 / $bin_size - 1}]} {$bin_x <= $x1 / $bin_size} {incr bin_x} {
-      for {set bin_y [expr {$y0 / $bin_size - 1}]} {$bin_y <= $y1 / $bin_size} {incr bin_y} {
-        if {![dict exists $bins $bin_x,$bin_y]} continue
-        foreach other [dict get $bins $bin_x,$bin_y] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-          dict set cells [$other getName] 1
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  return [list $cells $nets]
-}
-
-# detailed route
-# The router can still stop with DRT-1231 at a pin whose cell was not changed
-# (run r6, second pass). The nets at each cell it names, and at the cells
-# beside it, then lose their wires, and the route is run again.
-proc route_detail {report threads} {
-  set block [ord::get_db_block]
-  set_thread_count $threads
-  set named {}
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return $named
-    }
-    set insts {}
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "the router names $pin, whose cell $inst_name is not found"
-      }
-      lappend insts $inst
-      lappend named $pin
-    }
-    if {![string match *DRT-1231* $message] || [llength $insts] == 0 || $attempt == 3} {
-      error $message
-    }
-    puts "route_fix: pins without access point [lsort -unique $named], routing their nets again"
-    dict for {name net} [lindex [neighbour_nets $insts] 1] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-}
-
 # signal input pins of logic cells without a net
 proc open_input_count {} {
   set count 0
@@ -269,7 +189,6 @@ set worst_setup [sta::worst_slack -scene $setup_corner -max]
 
 set split_nets {}
 set neighbours [dict create]
-set rerouted_pins {}
 if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $slow_clock_nets] > 0 || [dict size $slow_signal_nets] > 0} {
   set open_inputs [open_input_count]
   set old_insts [dict create]
@@ -461,14 +380,41 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
   # neighbours of changed cells
   # A new cell beside an old one can leave an old wire's pin access unusable,
   # and the router then stops with DRT-1231 on a net that was not touched
-  # (run r6, at a scan enable pin), so the nets of the neighbours are routed
-  # again too.
-  set neighbours [neighbour_nets $changed]
-  dict for {name net} [lindex $neighbours 1] {
-    dict set dirty $name $net
+  # (run r6, at a scan enable pin). Cells within 1.5 um in the row, or in the
+  # rows above and below, lose their wires too.
+  set bin_size [expr {5 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]" $inst
   }
-  set neighbours [lindex $neighbours 0]
-
+  set reach_x [expr {round(1.5 * $dbu)}]
+  set reach_y [expr {round(0.3 * $dbu)}]
+  set neighbours [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set bin_x [expr {$x0 / $bin_size - 1}]} {$bin_x <= $x1 / $bin_size} {incr bin_x} {
+      for {set bin_y [expr {$y0 / $bin_size - 1}]} {$bin_y <= $y1 / $bin_size} {incr bin_y} {
+        if {![dict exists $bins $bin_x,$bin_y]} continue
+        foreach other [dict get $bins $bin_x,$bin_y] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+          dict set neighbours [$other getName] 1
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set dirty [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
   # nets that gained or lost a pin lose their wires and are routed again
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -485,7 +431,8 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
   }
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
-  set rerouted_pins [route_detail $reports/route_drc.rpt $threads]
+  set_thread_count $threads
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
 
   set fill_cells {}
@@ -525,7 +472,6 @@ puts $report "hold margin ps          $hold_margin"
 puts $report "new cells               $new_cells"
 puts $report "neighbour cells         [dict size $neighbours]"
 puts $report "nets routed again       [dict size $dirty]"
-puts $report "pins without access     [llength $rerouted_pins] [lsort -unique $rerouted_pins]"
 puts $report "router violations       $violations"
 close $report
 
