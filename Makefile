@@ -17,6 +17,19 @@ hash_inputs = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
 # stage scripts read CPS_IN and write CPS_OUT, with their reports and log beside it
 run_stage = CPS_IN=$< CPS_OUT=$@ CPS_REPORTS=$(@D) $(OPENROAD) -log $(@D)/log.txt
 
+# routed repair, on the parasitics given
+# Its router can stop with DRT-1231 at a pin of a cell that the repair left
+# alone, once its rip-up passes reach that cell (run r6). The stage then runs
+# once more in a new session, which also routes again the nets at the cells
+# named and at their neighbours. In the same session a second route had
+# recomputed pin access for the whole die and stalled at 135 violations.
+route_fix = rm -f $(@D)/no_access.txt; \
+	CPS_SPEF=$(1) $(run_stage) flow/route_fix.tcl || { \
+	  mv $(@D)/log.txt $(@D)/log_first.txt; \
+	  grep -o 'Pin [^ ]* does not have access point' $(@D)/log_first.txt | cut -d ' ' -f 2 | sort -u > $(@D)/no_access.txt; \
+	  test -s $(@D)/no_access.txt && \
+	  CPS_NO_ACCESS=$(@D)/no_access.txt CPS_SPEF=$(1) $(run_stage) flow/route_fix.tcl; }
+
 .PHONY: all synth floorplan power place cts route fix final views signoff test bench bench-eco early check-floorplan
 .DELETE_ON_ERROR:
 
@@ -85,7 +98,7 @@ $(BUILD)/fix/inputs.sha256: $(BUILD)/route/cps.odb $(BUILD)/extract/cps.spef flo
 	@$(hash_inputs)
 
 $(BUILD)/fix/cps.odb: $(BUILD)/route/cps.odb $(BUILD)/fix/inputs.sha256
-	CPS_SPEF=$(BUILD)/extract/cps.spef $(run_stage) flow/route_fix.tcl
+	$(call route_fix,$(BUILD)/extract/cps.spef)
 
 # second routed repair
 # The clock edits of the routed repair come after its hold repair, so they can
@@ -101,7 +114,7 @@ $(BUILD)/refix/inputs.sha256: $(BUILD)/fix/cps.odb $(BUILD)/reextract/cps.spef f
 	@$(hash_inputs)
 
 $(BUILD)/refix/cps.odb: $(BUILD)/fix/cps.odb $(BUILD)/refix/inputs.sha256
-	CPS_SPEF=$(BUILD)/reextract/cps.spef $(run_stage) flow/route_fix.tcl
+	$(call route_fix,$(BUILD)/reextract/cps.spef)
 
 # final database, gds and parasitics
 $(BUILD)/final/inputs.sha256: $(BUILD)/refix/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE

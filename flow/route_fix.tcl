@@ -80,6 +80,48 @@ proc net_driver {net} {
   return NULL
 }
 
+# cells within 1.5 um of the given cells in their row or in the rows beside
+# them, and the signal nets of those cells
+proc neighbour_nets {insts} {
+  global dbu
+  set block [ord::get_db_block]
+  set bin_size [expr {5 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]" $inst
+  }
+  set reach_x [expr {round(1.5 * $dbu)}]
+  set reach_y [expr {round(0.3 * $dbu)}]
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set bin_x [expr {$x0 / $bin_size - 1}]} {$bin_x <= $x1 / $bin_size} {incr bin_x} {
+      for {set bin_y [expr {$y0 / $bin_size - 1}]} {$bin_y <= $y1 / $bin_size} {incr bin_y} {
+        if {![dict exists $bins $bin_x,$bin_y]} continue
+        foreach other [dict get $bins $bin_x,$bin_y] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+          dict set cells [$other getName] 1
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [list $cells $nets]
+}
+
 # signal input pins of logic cells without a net
 proc open_input_count {} {
   set count 0
@@ -188,7 +230,8 @@ set setup_margin 5
 set worst_setup [sta::worst_slack -scene $setup_corner -max]
 
 set split_nets {}
-set neighbours [dict create]
+set neighbours {}
+set no_access {}
 if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $slow_clock_nets] > 0 || [dict size $slow_signal_nets] > 0} {
   set open_inputs [open_input_count]
   set old_insts [dict create]
@@ -380,41 +423,34 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
   # neighbours of changed cells
   # A new cell beside an old one can leave an old wire's pin access unusable,
   # and the router then stops with DRT-1231 on a net that was not touched
-  # (run r6, at a scan enable pin). Cells within 1.5 um in the row, or in the
-  # rows above and below, lose their wires too.
-  set bin_size [expr {5 * $dbu}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]" $inst
+  # (run r6, at a scan enable pin), so the nets of the neighbours are routed
+  # again too.
+  set neighbours [neighbour_nets $changed]
+  dict for {name net} [lindex $neighbours 1] {
+    dict set dirty $name $net
   }
-  set reach_x [expr {round(1.5 * $dbu)}]
-  set reach_y [expr {round(0.3 * $dbu)}]
-  set neighbours [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set y1 [expr {[$box yMax] + $reach_y}]
-    for {set bin_x [expr {$x0 / $bin_size - 1}]} {$bin_x <= $x1 / $bin_size} {incr bin_x} {
-      for {set bin_y [expr {$y0 / $bin_size - 1}]} {$bin_y <= $y1 / $bin_size} {incr bin_y} {
-        if {![dict exists $bins $bin_x,$bin_y]} continue
-        foreach other [dict get $bins $bin_x,$bin_y] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-          dict set neighbours [$other getName] 1
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set dirty [$net getName] $net
-            }
-          }
-        }
+  set neighbours [dict keys [lindex $neighbours 0]]
+
+  # cells that the router of an earlier session of this stage found without
+  # access point, after its first rip-up passes (make runs the stage again)
+  set no_access {}
+  if {[info exists ::env(CPS_NO_ACCESS)]} {
+    set source [open $::env(CPS_NO_ACCESS)]
+    foreach pin [split [string trim [read $source]] \n] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no cell for $pin in $::env(CPS_NO_ACCESS)"
       }
+      lappend no_access $inst
     }
+    close $source
+    set extra [neighbour_nets $no_access]
+    dict for {name net} [lindex $extra 1] {
+      dict set dirty $name $net
+    }
+    lappend neighbours {*}[dict keys [lindex $extra 0]]
   }
+
   # nets that gained or lost a pin lose their wires and are routed again
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -470,7 +506,8 @@ puts $report ""
 puts $report "setup margin ps         $setup_margin"
 puts $report "hold margin ps          $hold_margin"
 puts $report "new cells               $new_cells"
-puts $report "neighbour cells         [dict size $neighbours]"
+puts $report "neighbour cells         [llength [lsort -unique $neighbours]]"
+puts $report "cells without access    [llength $no_access]"
 puts $report "nets routed again       [dict size $dirty]"
 puts $report "router violations       $violations"
 close $report

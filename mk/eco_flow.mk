@@ -67,7 +67,7 @@ $(ECO)/fix/inputs.sha256: $(ECO)/route/cps.odb $(ECO)/extract/cps.spef flow/rout
 	@$(hash_inputs)
 
 $(ECO)/fix/cps.odb: $(ECO)/route/cps.odb $(ECO)/fix/inputs.sha256
-	CPS_SPEF=$(ECO)/extract/cps.spef $(run_stage) flow/route_fix.tcl
+	$(call route_fix,$(ECO)/extract/cps.spef)
 
 $(ECO)/reextract/inputs.sha256: $(ECO)/fix/cps.odb flow/extract.tcl $(SETTINGS) FORCE
 	@$(hash_inputs)
@@ -79,7 +79,7 @@ $(ECO)/refix/inputs.sha256: $(ECO)/fix/cps.odb $(ECO)/reextract/cps.spef flow/ro
 	@$(hash_inputs)
 
 $(ECO)/refix/cps.odb: $(ECO)/fix/cps.odb $(ECO)/refix/inputs.sha256
-	CPS_SPEF=$(ECO)/reextract/cps.spef $(run_stage) flow/route_fix.tcl
+	$(call route_fix,$(ECO)/reextract/cps.spef)
 
 $(ECO)/final/inputs.sha256: $(ECO)/refix/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE
 	@$(hash_inputs)
