@@ -381,11 +381,12 @@ by run r5's sign-off and its reports, not by the review.
        gave 2.31% of static drop on VDD and 2.23% on VSS there.
      - high
      - Each tap stands 25 um from its driver on the line to its pin buffer.
-     - run r6 (release 1.1), sign-off drop
+     - run r6 record, sign-off drop on its first repaired database (VDD
+       1.58%, VSS 1.54%)
    * - H19
      - The routed repair left a net of one load at 84% of the slew limit,
        since it splits nets across their loads, and the second pass then
        routed the whole die again for it.
      - medium
      - A net of one load gets a repeater halfway between driver and load.
-     - run r6 (release 1.1), sign-off slew
+     - run r6 record (worst slew 257.3 ps, 80.4%, at a slew buffer's input)

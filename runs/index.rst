@@ -46,6 +46,10 @@ r5    5b9dc2e     sign-off,        +12.9    0.0          +4.7      0          0 
 e3    e054e76     final stage      +14.7    0.0          +5.1      0          0     ECO: 1,289 cells
       on r5                                                                         added, 103 spares
                                                                                     used, 927 removed
+r6    c2f89d0,    routed repair,   +13.5    0.0          -1.0      0          0     stopped twice by
+      dd62104,    failed                                                            DRT-1231; figures
+      clean                                                                         of the final stage
+      checkout                                                                      on the first pass
 ===== =========== ================ ======== ============ ========= ========== ===== ==================
 
 .. toctree::
@@ -63,3 +67,4 @@ e3    e054e76     final stage      +14.7    0.0          +5.1      0          0 
    release_1_0
    r5_respin
    e3_eco
+   r6_release_attempt

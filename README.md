@@ -25,9 +25,12 @@ same frozen RTL (run r5, `runs/r5_respin.rst`, and its ECO, run e3,
 `runs/e3_eco.rst`): the SRAM clocks are placed ahead of the registers that
 write them, hold is repaired with margins by class of endpoint, spare groups
 stand within 20 um of every lane, builder and egress register, and the ECO's
-frozen table is written from the patch stage's own list. Release 1.0 stays
-buildable from its own checkout (tag v1.0). The target table below is still
-release 1.0's, because no release has yet been made of the respin.
+frozen table is written from the patch stage's own list. Run r6, the first
+attempt at release 1.1 from a clean checkout, moved the SRAM clock taps off
+the gate cluster and gave nets of one load a repeater, but stopped in the
+routed repair on the router's DRT-1231 (`runs/r6_release_attempt.rst`), so
+release 1.1 has not been made. Release 1.0 stays buildable from its own
+checkout (tag v1.0). The target table below is still release 1.0's.
 
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
