@@ -80,9 +80,23 @@ kept 135 for the remaining 60, so the stage failed on them. Commit 623aff7
 took that retry out. Commit 2412430 runs the whole stage again in a new
 session instead, with the pins named by the first session's log, which is
 the remedy for DRT-1231 after an incremental route that the tool notes of
-the sign-off command give. A probe of that second session on this run's
-first-pass database was started at the end of the run and is not part of
-this record.
+the sign-off command give. That second session was run by hand on this
+run's first-pass database with the pin above named, as make would run it.
+It made the same 18 hold buffers and one more slew split, routed again the
+nets of 376 neighbour cells (754 nets), and ended with no violation after
+five passes:
+
+.. code-block:: text
+
+   after, extracted parasitics and estimates on the new nets
+   FF             185.1           0.0          5.0          0.0
+   SS              13.4           0.0         19.3          0.0
+   cells without access    1
+   nets routed again       754
+   router violations       0
+
+The make rule itself, with its first session failing and its second
+running, has not yet run end to end.
 
 Figures on the first-pass database
 -----------------------------------
@@ -127,7 +141,7 @@ over the 80% that the respin keeps.
 Not run
 -------
 
-The second routed-repair pass, the final stage on a repaired database, the
-hand-off views, the ECO stages, the sign-off command's full run, the own
+The second routed-repair pass by make, the final stage on the second pass's
+database, the hand-off views, the ECO stages, the sign-off command's full run, the own
 checks, and the release bars. Sign-off's other checks were not run on the
 first-pass database.
