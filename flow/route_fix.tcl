@@ -291,6 +291,18 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
       }
       set far_group [lindex $groups $far_index]
       lassign [group_centre $far_group] buffer_x buffer_y
+      # A buffer at the far loads leaves the long wire on the driver when the
+      # near loads are far as well (run r6: an AO21x1 at 50 um from both of its
+      # loads read 261 ps before the split and 257 ps after it). Such a net
+      # gets one repeater halfway to the centre of all its loads instead.
+      lassign [group_centre [lindex $groups [expr {1 - $far_index}]]] near_x near_y
+      set near_distance [expr {abs($near_x - $driver_x) + abs($near_y - $driver_y)}]
+      if {2 * $near_distance > $far_distance} {
+        set far_group [concat {*}$groups]
+        lassign [group_centre $far_group] load_x load_y
+        set buffer_x [expr {round(($driver_x + $load_x) / 2.0)}]
+        set buffer_y [expr {round(($driver_y + $load_y) / 2.0)}]
+      }
     }
 
     set driver_inst [$driver getInst]
@@ -298,7 +310,7 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
     set slew_index [free_index $slew_index slewbuf_fix_ slewnet_fix_]
     set buffer_name slewbuf_fix_$slew_index
     set buffer_net slewnet_fix_$slew_index
-    if {[regexp {^BUF} $driver_master] && [llength $sinks] > 1} {
+    if {[regexp {^BUF} $driver_master] && [llength $far_group] < [llength $sinks]} {
       set buffer_master $driver_master
       set input_net [[$driver_inst findITerm A] getNet]
       set how "copy of $driver_master on [$input_net getName]"
