@@ -388,5 +388,9 @@ by run r5's sign-off and its reports, not by the review.
        since it splits nets across their loads, and the second pass then
        routed the whole die again for it.
      - medium
-     - A net of one load gets a repeater halfway between driver and load.
-     - run r6 record (worst slew 257.3 ps, 80.4%, at a slew buffer's input)
+     - A net of one load gets a repeater halfway between driver and load,
+       and so does a net of up to four loads that all lie farther from the
+       driver than their box is long, since r6 split one such net of two
+       loads and left its slew unchanged.
+     - run r6 record (worst slew 257.3 ps, 80.4%, at a slew buffer's
+       input); release 1.1 record

@@ -235,7 +235,10 @@ four kinds of change, in this order:
   their box, moved to a buffer at that half's centroid. Where the driver is a
   buffer, the new buffer is a copy of it on the same input net, so the stage
   count is unchanged. A net of one load gets a BUFx4 repeater halfway between
-  driver and load (run r5 left one at 84% of the limit);
+  driver and load (run r5 left one at 84% of the limit). So does a net of up
+  to four loads that all lie farther from the driver than their box is long,
+  the repeater then taking every load, because a buffer at the far loads
+  leaves the long wire on the driver (run r6 left one at 80.4%);
 * setup is repaired with a margin of 5 ps at SS;
 * hold is repaired with a margin of 5 ps at every endpoint (below);
 * every clock pin whose routed slew exceeds 55 ps at TT, against the limit of

@@ -291,14 +291,18 @@ if {$worst_hold < $hold_margin || $worst_setup < $setup_margin || [dict size $sl
       }
       set far_group [lindex $groups $far_index]
       lassign [group_centre $far_group] buffer_x buffer_y
-      # A buffer at the far loads leaves the long wire on the driver when the
-      # near loads are far as well (run r6: an AO21x1 at 50 um from both of its
-      # loads read 261 ps before the split and 257 ps after it). Such a net
-      # gets one repeater halfway to the centre of all its loads instead.
-      lassign [group_centre [lindex $groups [expr {1 - $far_index}]]] near_x near_y
-      set near_distance [expr {abs($near_x - $driver_x) + abs($near_y - $driver_y)}]
-      if {2 * $near_distance > $far_distance} {
-        set far_group [concat {*}$groups]
+      # A buffer at the far loads leaves the long wire on the driver when every
+      # load is far from it (run r6: an AO21x1 56 um from both of its loads read
+      # 261 ps before the split and 257 ps after it). A net of up to four loads
+      # that all lie farther from the driver than their box is long gets one
+      # repeater halfway to their centre instead, which takes every load.
+      set entries [concat {*}$groups]
+      set xs [lmap entry $entries {lindex $entry 1}]
+      set ys [lmap entry $entries {lindex $entry 2}]
+      set box_side [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      set nearest [tcl::mathfunc::min {*}[lmap entry $entries {expr {abs([lindex $entry 1] - $driver_x) + abs([lindex $entry 2] - $driver_y)}}]]
+      if {[llength $entries] <= 4 && $nearest > $box_side} {
+        set far_group $entries
         lassign [group_centre $far_group] load_x load_y
         set buffer_x [expr {round(($driver_x + $load_x) / 2.0)}]
         set buffer_y [expr {round(($driver_y + $load_y) / 2.0)}]
