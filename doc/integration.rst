@@ -4,19 +4,18 @@ Integration
 Copernicus-CPS is the downlink C-plane section splitter and merger of one DU
 port of the fronthaul multiplexer, which holds four copies of it. It is one
 flat ASAP7 block, ``cps_top``, of 272.70 x 136.35 um with six RU lanes, 15
-SRAMs and 64,190 placed cells, clocked by ``clk`` at 1.0625 GHz (941.176 ps).
+SRAMs and 62,625 placed cells (1,584 of them spare cells), clocked by ``clk`` at 1.0625 GHz (941.176 ps).
 DU messages arrive on the west edge, the RU-side switch takes the egress
 stream on the east edge, and the symbol tick comes in on the south edge.
 Signal wiring stays on M7 and below, and the supply enters only through M9
 straps. What is seen at the ports is specified in the Interface document.
 
-Every figure below is from run r4 (commit b00d0cb, rebuilt from placement,
-which passed sign-off), taken from its database in ``build/cps/final/``, its
-sign-off report or its own checks, as each section says. Pins and supply
-straps are those of the floorplan and power-grid stages, which r4 shares
-with run r3. Release 1.0 (commit 0ae8adf) rebuilt both designs from a clean
-checkout, and its final databases are those of r4 and of the ECO's run e2
-byte for byte, so every figure here holds for the release's views.
+Every figure below is from release 1.1, built by one ``make signoff`` from a
+clean checkout, taken from its final database in ``build/cps/final/``, the
+sign-off record run or the own checks of that build, as each section says
+(run record of release 1.1). Pins and supply straps are those of the
+floorplan and power-grid stages, and have not moved since run r3, so they
+are also those of release 1.0 (commit 0ae8adf).
 
 Views
 -----
@@ -109,8 +108,9 @@ scan_out[0:7] 8     output    M5    19.932 to 254.748 33.504 to 33.552
 scan_en       1     input     M5    139.836
 ============= ===== ========= ===== ================= ================
 
-These tables and the strap table below were printed from the database of run
-r3 by ``scripts/pin_map.tcl``, whose floorplan and grid r4 keeps::
+These tables and the strap table below were printed from the final database
+of release 1.1 by ``scripts/pin_map.tcl``, and equal those of every run
+since r3::
 
     CPS_IN=build/cps/final/cps.odb openroad -no_splash -exit -threads 4 scripts/pin_map.tcl
 
@@ -157,16 +157,18 @@ The sign-off command's drop check feeds a net over all of its block pins on
 their highest layer, here the 14 M9 pin shapes of the net, as ideal sources.
 The block's drop therefore counts from the straps downward, and everything
 above them belongs to the top: its grid, its vias onto the straps, and the
-drop along a strap between the top's feed points. In run r4 the block drew
-110.5 mW at TT on the testbench workload, 81.6 mW of it in the SRAMs, which is
-158 mA on each rail at 0.7 V, and the drop was:
+drop along a strap between the top's feed points. In release 1.1 the block
+drew 110.8 mW at TT on the testbench workload, 81.6 mW of it in the SRAMs,
+which is 158 mA on each rail at 0.7 V, and the drop was:
 
-==== =============== ========================================= ================ ===============
-Rail Drop            Worst point                               x, y (um)        Left within 2%
-==== =============== ========================================= ================ ===============
-VDD  1.65% (11.5 mV) ``clkbuf_4_3_0_g_slice[4].u_builder.clk`` 161.14, 40.23    2.46 mV (0.35%)
-VSS  1.73% (12.1 mV) ``clkbuf_3_0_0_g_slice[3].u_builder.clk`` 73.49, 21.06     1.92 mV (0.27%)
-==== =============== ========================================= ================ ===============
+==== =============== =============================================== ================ ===============
+Rail Drop            Worst point                                     x, y (um)        Left within 2%
+==== =============== =============================================== ================ ===============
+VDD  1.58% (11.0 mV) ``u_clock_control.g_domain[5].u_gate.u_icg``     136.32, 68.31    2.95 mV (0.42%)
+VSS  1.54% (10.8 mV) ``clkbuf_leaf_65_clk_regs``                       141.37, 76.68    3.23 mV (0.46%)
+==== =============== =============================================== ================ ===============
+
+Release 1.0 read 1.65% and 1.73%, so the share left to the top has grown.
 
 The specification's limit is 2% of 0.7 V (14 mV) on each rail. Static drops
 of the levels add, so a cell of this block sees the top's drop at the strap
@@ -180,31 +182,35 @@ Clock
 -----
 
 ``clk`` enters at the middle of the south edge. Its tree is built from a
-cluster of 16 clock gates at the die centre with BUFx4 to BUFx12 LVT buffers,
-and the SRAM clock pins hang on the trees of their own domains through one
-buffer each (specification, Clock tree). The insertion delay from the ``clk``
-pin, from the clock report of run r4 on the final database with its SPEF, is:
+cluster of 16 clock gates at the die centre with BUFx4 to BUFx12 LVT buffers.
+Each SRAM clock pin hangs on its own domain's tree through a tap and a pin
+buffer, and is clocked ahead of the registers that write it, so that the
+macro's 50 ps of hold costs fewer hold buffers (specification, Clock tree
+and SRAM clock offset). The insertion delay from the ``clk`` pin, from the
+project's clock report on the final database with its SPEF, is:
 
 ====== ========= ====== ======== ========= ======== ===========
 Corner Sinks     Pins   Min (ps) Mean (ps) Max (ps) Spread (ps)
 ====== ========= ====== ======== ========= ======== ===========
-SS     registers 11,784 331.3    368.2     399.2    67.9
-SS     SRAMs     15     337.6    385.1     429.9    92.2
-FF     registers 11,784 188.1    210.2     236.7    48.6
-FF     SRAMs     15     184.5    214.6     243.7    59.2
+SS     registers 11,860 335.9    377.6     418.6    82.7
+SS     SRAMs     15     286.6    316.0     402.2    115.6
+FF     registers 11,860 191.5    215.1     248.3    56.8
+FF     SRAMs     15     155.3    175.9     233.4    78.0
 ====== ========= ====== ======== ========= ======== ===========
 
 These are latest arrivals, with the 5% late derate of the constraints. Over
-registers and SRAMs together the spread is 98.6 ps at SS and 59.2 ps at FF.
-The worst clock pin slew at TT is 34.3 ps.
+registers and SRAMs together the spread is 132.1 ps at SS and 92.9 ps at FF.
+The SRAM pins arrive 62 ps (SS) and 39 ps (FF) ahead of the registers on
+average, by design. The worst clock pin slew at TT is 37.4 ps.
 
 The top's tree balances against the mean arrival from which the port budgets
-count. The sign-off command puts it at 344.0 ps at SS, 249.2 ps at TT and
-196.8 ps at FF in run r4, which is the midpoint of the mean early and mean
-late arrivals at the registers. The delivered SDC writes every port delay
-against the clock pin of ``g_slice[4].u_builder.walk_bits[38]``, whose arrival
-lies nearest that mean. The 306 registers on port paths stand within 22.7 ps of it at SS,
-17.3 ps at TT and 14.6 ps at FF.
+count. The sign-off command puts it at 352.6 ps at SS, 255.1 ps at TT and
+201.4 ps at FF, which is the midpoint of the mean early and mean late
+arrivals at the registers (release 1.0: 344.0, 249.2 and 196.8 ps). The
+delivered SDC writes every port delay against the clock pin of
+``g_slice[1].u_builder.walk_bits[88]``, whose arrival lies nearest that mean.
+The 306 registers on port paths stand within 26.1 ps of it at SS, 19.0 ps at
+TT and 14.9 ps at FF.
 
 The block was closed with these clock assumptions, which the delivered SDC
 carries:
@@ -263,11 +269,12 @@ minimum at FF and SS:
   the route across the die to the switch. A larger load delays the output
   beyond what the budget assumed, and the block's Liberty shows by how much.
 
-The west budget is nearly used in full. The worst port path of run r4 at SS
-starts at ``in_tdata[13]`` and ends at ``u_ingress.ready_q`` with 19.6 ps to
-spare, so an eCPRI MAC whose data comes about 20 ps later than its 380 ps
-budget fails inside the block. The
-minimum of 0 also put hold buffers behind the west pins.
+The west budget is nearly used in full. The worst port path at SS starts
+at ``in_tdata[12]`` and ends at ``u_ingress.ready_q`` with 12.5 ps to spare,
+and it is the block's worst setup path. An eCPRI MAC whose data comes about
+12 ps later than its 380 ps budget therefore fails inside the block. The
+minimum of 0 also puts 640 hold buffers behind the input pins, 608 of them
+behind ``in_tdata``.
 
 Reset
 -----
@@ -316,8 +323,8 @@ Scan
 ----
 
 Every flop except the four of the reset synchronizer is an ``SDFH`` scan flop
-on one of eight chains. The twelve spare flops that the placement stage keeps
-for the ECO (two for each lane) are on no chain either. Chain *c* runs from
+on one of eight chains. The 88 spare flops, one in each spare cell group,
+are on no chain either. Chain *c* runs from
 ``scan_in[c]`` to ``scan_out[c]`` through the flops of the *c*-th strip of the
 die from the west.
 
@@ -345,9 +352,9 @@ the one before it, and a chain of 1,471 flops delivers the complement of what
 entered it 1,471 shifts earlier. The pattern tool must model an inversion between
 every two cells of a chain.
 
-In run r4 the shift simulation passed 256 bits through every chain after
-1,471 shifts (the project's own scan check), and the sign-off command timed
-the shift mode with +5,458 ps of setup at SS and +4.5 ps of hold at FF.
+In release 1.1 the shift simulation passed 256 bits through every chain
+after 1,471 shifts (the project's own scan check), and the sign-off command
+timed the shift mode with +5,451 ps of setup at SS and +4.8 ps of hold at FF.
 
 Estimates
 ---------
@@ -358,19 +365,21 @@ the same view, with a 10% derate. These figures rest on it and are estimates:
 
 * Setup and hold on paths that start or end at an SRAM. The tightest setup
   path is the FIFO read into the parser, from ``u_ingress.u_fifo_low`` to
-  ``u_parser.state_q[0]``, with +5.1 ps at SS, which is the block's worst
-  setup path. The tightest hold path ends at the write port of table 0 of
-  slice 2, from ``g_slice[2].u_lane.table_write_target[0]``, with +4.5 ps at
-  FF, which is the block's worst hold path (sign-off path reports of run r4).
+  ``u_parser.state_q[0]``, with +37.0 ps at SS (+5.1 ps in release 1.0,
+  before the SRAM clocks were moved ahead). The tightest hold path ends at
+  the beam map's write data (``u_beam_map.g_ram[0].g_config.u_ram.u_macro``
+  pin ``wd_in[13]``) with +4.9 ps at FF (path reports of the final stage).
 * The SRAM rows of the insertion delay table, through the clock pin
   capacitance of the view.
 * Power and static drop, as above.
 
 The Liberty models of the block do not rest on the SRAM views, because every
 port is registered right behind its pin and no port path passes an SRAM.
-Neither do the register insertion delays or the pin and strap positions. The
-block's worst setup and hold paths of run r4 both touch an SRAM, so they are
-estimates.
+Neither do the register insertion delays or the pin and strap positions. In
+release 1.1 the block's worst setup path is the west port path above and its
+worst hold path (+4.8 ps at FF) runs from ``u_parser.parsed_section[11]`` to
+``u_beam_map.bcast_section[11]``, and neither touches an SRAM. The SRAM
+hold paths lie within 0.1 ps of it.
 
 ECO design
 ----------
@@ -380,9 +389,12 @@ means the rest of the carrier from startPrbc (Interface document, numPrbc = 0
 after the ECO), and changes nothing at the ports. Its outline, pins, supply
 straps, port budgets and macro placement are those of the frozen design, so
 the pin and strap tables above hold for it. Inside, it replaces 927 gates of
-the six lanes' clip logic with 1,392 new ones and adds five repair buffers
-(run e2), and passed sign-off with SS setup +5.5 ps and FF hold +5.4 ps,
-against +5.1 and +4.5 ps for the frozen design. Its drop (VDD 1.65%, VSS
-1.73%), clock insertion (332 to 398 ps at SS for registers) and power
-(110.5 mW) are those of the frozen design within 1 ps and 0.1 mW.
-Its views land in ``build/cps_eco/views/`` under the same names.
+the six lanes' clip logic with 1,392 cone cells, 103 of them spare gates
+that stood within 10 um, and the routed repair adds three hold buffers. In
+release 1.1 it passed sign-off with SS setup +16.1 ps and FF hold +5.1 ps,
+against +12.5 and +4.8 ps for the frozen design. Its drop (VDD 1.58%, VSS
+1.54%), clock insertion (334.7 to 419.5 ps at SS for registers), port skew
+(26.8 ps at SS) and power (110.8 mW) are those of the frozen design within
+1.2 ps and 0.1 mW. Its delivered SDC writes the port delays against
+``g_slice[0].u_builder.walk_bits[93]``, the register nearest its own mean
+arrival. Its views land in ``build/cps_eco/views/`` under the same names.

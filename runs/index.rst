@@ -50,6 +50,10 @@ r6    c2f89d0,    routed repair,   +13.5    0.0          -1.0      0          0 
       dd62104,    failed                                                            DRT-1231; figures
       clean                                                                         of the final stage
       checkout                                                                      on the first pass
+1.1   8bc6671     sign-off, both   +12.5    0.0          +4.8      0          0     release: 9,372
+      clean       designs, and     +16.1                 +5.1                       placed, 62,625
+      checkout    release bars                                                      cells, 1,634 hold
+                                                                                    buffers
 ===== =========== ================ ======== ============ ========= ========== ===== ==================
 
 .. toctree::
@@ -68,3 +72,4 @@ r6    c2f89d0,    routed repair,   +13.5    0.0          -1.0      0          0 
    r5_respin
    e3_eco
    r6_release_attempt
+   release_1_1

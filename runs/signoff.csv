@@ -1,33 +1,33 @@
 name,figure,value
 cps,bench_lanes,6
 cps,bench_overlap_section_cycles,3.0514
-cps,cell_area_um2,9428.24
+cps,cell_area_um2,9371.81
 cps,core_area_um2,35434.2
 cps,die_area_um2,37182.6
 cps,excepted_endpoints,4
 cps,exceptions,6
-cps,hold_slack_ns,0.004542
+cps,hold_slack_ns,0.004769
 cps,max_delays_ns,10.9412
 cps,overlap_throughput_ratio,1.01713
 cps,period_ns,0.941176
-cps,power_mw,110.535
-cps,setup_slack_ns,0.00512
+cps,power_mw,110.813
+cps,setup_slack_ns,0.01245
 cps,synth_cells,58388
 cps,timed_endpoints,49678
-cps,wire_length_um,512745
+cps,wire_length_um,510003
 cps_eco,bench_lanes,6
 cps_eco,bench_overlap_section_cycles,3.0514
-cps_eco,cell_area_um2,9473.18
+cps_eco,cell_area_um2,9406.07
 cps_eco,core_area_um2,35434.2
 cps_eco,die_area_um2,37182.6
 cps_eco,excepted_endpoints,4
 cps_eco,exceptions,6
-cps_eco,hold_slack_ns,0.005381
+cps_eco,hold_slack_ns,0.00508
 cps_eco,max_delays_ns,10.9412
 cps_eco,overlap_throughput_ratio,1.01713
 cps_eco,period_ns,0.941176
-cps_eco,power_mw,110.546
-cps_eco,setup_slack_ns,0.005545
+cps_eco,power_mw,110.828
+cps_eco,setup_slack_ns,0.016097
 cps_eco,synth_cells,58350
 cps_eco,timed_endpoints,49678
-cps_eco,wire_length_um,516271
+cps_eco,wire_length_um,514892

@@ -9,28 +9,24 @@ each RU its own messages, one per layer in PRB order, merged onto one egress
 stream tagged by RU. It is one flat block in ASAP7 at 1.0625 GHz, with six RU
 lanes and 15 SRAMs.
 
-![routed layout of release 1.0, signal layers M3 to M7](runs/pictures/layout_r4.png)
+| Placement, macros named | Routed, signal layers M3 to M7 |
+|---|---|
+| ![placement of release 1.1 with the macros named and the units shaded](runs/pictures/placement_1_1.png) | ![routed layout of release 1.1](runs/pictures/layout_1_1.png) |
 
-Release 1.0 is commit 0ae8adf, and both designs are **signed off**. One
-`make signoff THREADS=8` from a clean checkout with an empty build folder
-rebuilt the frozen design and the numPrbc = 0 ECO to their hand-off views
-in 3 hours 20 minutes, and gave `SIGNOFF PASS cps: 29 passed` and
-`SIGNOFF PASS cps_eco: 30 passed`, with both pending lists empty. The six
-own checks passed on each design (`runs/release_1_0.rst`). The rebuilt
-databases equal those of run r4 (frozen, `runs/r4_closure.rst`) and run e2
-(ECO, `runs/e2_eco.rst`) byte for byte, so the layout above is also r4's.
+Release 1.1 is commit 8bc6671 (tag v1.1), and both designs are **signed
+off**. Its build gave `SIGNOFF PASS cps: 29 passed` and `SIGNOFF PASS
+cps_eco: 30 passed` with both pending lists empty, the six own checks passed
+on each design, and the release bars (`signoff run --release`) passed on
+both. It is a base-layer respin of the same frozen RTL as release 1.0: the
+SRAM clock pins stand ahead of the registers that write them, hold is
+repaired with margins by class of endpoint, spare groups stand within 20 um
+of every lane, builder and egress register, and the ECO's frozen table is
+written from the patch stage's own list (`runs/release_1_1.rst`, with runs
+r5, r6 and e3 before it). One `make signoff THREADS=8` from a clean checkout
+with an empty build folder rebuilt both designs to their hand-off views.
 
-Since release 1.0 the flow has been changed for a base-layer respin of the
-same frozen RTL (run r5, `runs/r5_respin.rst`, and its ECO, run e3,
-`runs/e3_eco.rst`): the SRAM clocks are placed ahead of the registers that
-write them, hold is repaired with margins by class of endpoint, spare groups
-stand within 20 um of every lane, builder and egress register, and the ECO's
-frozen table is written from the patch stage's own list. Run r6, the first
-attempt at release 1.1 from a clean checkout, moved the SRAM clock taps off
-the gate cluster and gave nets of one load a repeater, but stopped in the
-routed repair on the router's DRT-1231 (`runs/r6_release_attempt.rst`), so
-release 1.1 has not been made. Release 1.0 stays buildable from its own
-checkout (tag v1.0). The target table below is still release 1.0's.
+Release 1.0 is commit 0ae8adf (tag v1.0), signed off for both designs, and
+stays buildable from its own checkout (`runs/release_1_0.rst`).
 
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
@@ -40,34 +36,38 @@ from a report, a review or a failing test, and goes in as an ECO.
 
 ## Targets
 
-Figures are from release 1.0 (sign-off command and own checks on each
-design's final database).
+Figures are from release 1.1: the sign-off command's record runs and the own
+checks of the release build, on each design's final database
+(`runs/release_1_1.rst`, which also gives release 1.0's figures).
 
 | Target | Specification | Frozen design | ECO design |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +5.1 ps | +5.5 ps |
-| hold at FF | uncertainty 8 ps | +4.5 ps | +5.4 ps |
+| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +12.5 ps | +16.1 ps |
+| hold at FF | uncertainty 8 ps | +4.8 ps | +5.1 ps |
 | sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | 3.0514 |
 | section accepted to table write | 10 edges | 9 edges, checked by the ``admission`` run | same |
 | tick to first egress beat | 9 edges | 7 edges, checked by the ``admission`` run | same |
-| cells | about 50,000 | 58,388 synthesized, 64,190 placed | 58,350 synthesized, 64,660 placed |
-| SLVT share | at most 32% of cells | 0.21% | 0.21% |
-| idle standard-cell power | at most 15% of full load | 7.90% (2.289 of 28.978 mW at TT) | 7.90% (2.290 of 28.989 mW) |
-| static IR drop | at most 2% per rail | VDD 1.65%, VSS 1.73% | VDD 1.65%, VSS 1.73% |
-| die area | at most 37,183 um2, 2:1 at 54% starting utilization | 272.70 x 136.35 um, 56.3% routed | same outline, 56.4% |
+| cells | about 50,000 | 58,388 synthesized, 62,625 placed | 58,350 synthesized, 62,990 placed |
+| SLVT share | at most 32% of cells | 0.22% | 0.22% |
+| idle standard-cell power | at most 15% of full load | 7.87% (2.302 of 29.259 mW at TT) | 7.87% (2.304 of 29.274 mW) |
+| static IR drop | at most 2% per rail | VDD 1.58%, VSS 1.54% | VDD 1.58%, VSS 1.54% |
+| die area | at most 37,183 um2, 2:1 at 54% starting utilization | 272.70 x 136.35 um, 56.2% routed | same outline, 56.3% |
 | scan | eight chains within 5% | 8 x 1,471 flops, shift simulation passes | same |
-| clock tree | clock pin slew at TT at most 60 ps | 34.3 ps; insertion 331 to 399 ps at SS | 34.3 ps; 332 to 398 ps |
-| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 255.4 ps of 320 | pass, worst 260.6 ps |
+| clock tree | clock pin slew at TT at most 60 ps | 37.4 ps; insertion 336 to 419 ps at SS | 37.4 ps; 335 to 420 ps |
+| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 255.2 ps of 320 | pass, worst 255.2 ps |
 | DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 |
 | mutants, coverage | signoff's bars | 29/30 and 19/20; 99.76% lines, 99.13% branches | 29/30 and 19/20; 99.76%, 99.14% |
+| hold buffers (respin) | at most 2,390, half of release 1.0 | 1,634 | |
+| spare cells (respin) | at most 2% of cell area, a group within 20 um of every lane, builder and arbiter register | 1,584 cells, 1.78%; worst register 16.4 um from a group | same |
 | ECO, frozen pins, outline, macros | unchanged | | pass: 0 cells moved, 927 removed |
-| ECO goals | cells added at most 1,800, nets routed again at most 4,000 | | 1,397 cells, 2,931 nets |
+| ECO goals | cells added at most 1,800, nets routed again at most 4,000 | | 1,292 cells (103 spare gates used), 3,032 nets |
 
 The SRAMs have typical timing views only, derated by 10%, and no layout, so
-every figure that touches them is an estimate: the worst setup path of both
-designs is an SRAM read. Two mutants of the sign-off draw survive, one in the ingress
-queue-empty term (`cps_ingress.sv`) and one in the beam-map enable of a
-failed remote memory access (`cps_config.sv`). Neither changes any port, as
+every figure that touches them is an estimate. In release 1.1 the worst
+setup and hold paths of both designs touch no SRAM. Two mutants of the
+sign-off draw survive, one in the ingress queue-empty term
+(`cps_ingress.sv`) and one in the beam-map enable of a failed remote memory
+access (`cps_config.sv`). Neither changes any port, as
 the specification argues by hand (Verification). No formal proof was run.
 The ingress one gave port traces equal to the design's through every bench
 run and 78 more random seeds, and no test was added for either, since a test
