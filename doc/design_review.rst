@@ -382,7 +382,7 @@ by run r5's sign-off and its reports, not by the review.
      - high
      - Each tap stands 25 um from its driver on the line to its pin buffer.
      - run r6 record, sign-off drop on its first repaired database (VDD
-       1.58%, VSS 1.54%)
+       1.58%, VSS 1.54%); release 1.1 record (VDD 1.58%, VSS 1.54%)
    * - H19
      - The routed repair left a net of one load at 84% of the slew limit,
        since it splits nets across their loads, and the second pass then
@@ -393,4 +393,4 @@ by run r5's sign-off and its reports, not by the review.
        driver than their box is long, since r6 split one such net of two
        loads and left its slew unchanged.
      - run r6 record (worst slew 257.3 ps, 80.4%, at a slew buffer's
-       input); release 1.1 record
+       input); release 1.1 record (255.2 ps, 79.8%)
