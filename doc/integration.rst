@@ -269,12 +269,88 @@ minimum at FF and SS:
   the route across the die to the switch. A larger load delays the output
   beyond what the budget assumed, and the block's Liberty shows by how much.
 
-The west budget is nearly used in full. The worst port path at SS starts
-at ``in_tdata[12]`` and ends at ``u_ingress.ready_q`` with 12.5 ps to spare,
-and it is the block's worst setup path. An eCPRI MAC whose data comes about
-12 ps later than its 380 ps budget therefore fails inside the block. The
-minimum of 0 also puts 640 hold buffers behind the input pins, 608 of them
-behind ``in_tdata``.
+Most input ports are registered right behind their pins, so only the pin
+wire, the input buffer and hold buffers stand ahead of the register's setup.
+Four groups of input paths pass logic first. The worst slack of each group,
+and of the ports registered behind their pins, is from the sign-off record
+runs of release 1.1 on the frozen and the ECO design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 10 10 10 10
+
+   * - Path
+     - Logic
+     - Setup at SS, frozen
+     - Setup at SS, ECO
+     - Hold at FF, frozen
+     - Hold at FF, ECO
+   * - ``in_tdata[15:8]``, ``in_tvalid`` and ``in_tlast`` to
+       ``u_ingress.ready_q`` and ``u_ingress.mode_q``
+     - message type compare, accept, next mode and next ``in_tready``
+     - +12.5 ps
+     - +16.1 ps
+     - +31.2 ps
+     - +29.0 ps
+   * - ``in_tvalid`` and ``in_tlast`` to ``u_ingress.input_push_q``,
+       ``input_section_q``, ``resync_q`` and
+       ``u_clock_control.clock_enable[0]``
+     - accept and mode, ingress clock request
+     - +180.3 ps
+     - +184.6 ps
+     - +12.5 ps
+     - +10.5 ps
+   * - ``eg_tready`` to the egress output register (134 flops),
+       ``u_egress.output_valid`` and ``u_egress.output_skid_valid``
+     - load enable of the output register and its skid
+     - +40.8 ps
+     - +40.2 ps
+     - +52.0 ps
+     - +51.2 ps
+   * - ``sym_tick`` to ``u_symbol_timer.tick``
+     - synchronous reset gate
+     - +195.3 ps
+     - +195.2 ps
+     - +12.0 ps
+     - +10.8 ps
+   * - ``in_tdata``, ``in_tkeep[0]``, ``in_tkeep[8]`` and ``in_tlast`` to the
+       input register (``u_ingress.input_data_q``, ``input_keep_q``,
+       ``input_last_q``)
+     - none
+     - +284.6 ps
+     - +285.0 ps
+     - +12.4 ps
+     - +10.8 ps
+   * - ``sym_num`` to ``u_symbol_timer.tick_symbol``
+     - none
+     - +159.8 ps
+     - +159.7 ps
+     - +6.3 ps
+     - +5.1 ps
+
+Fourteen bits of ``in_tkeep`` reach no register, since only bits 0 and 8
+are read.
+
+The first row holds the block's worst setup path, from ``in_tdata[12]`` to
+``u_ingress.ready_q``, which spends 520.7 ps of the 533 ps west budget (path
+report of the sign-off record run). Its data arrives 451.1 ps after the input
+delay ends. The other 69.6 ps go to the register's setup (20 ps) and to its
+early clock (328.7 ps), which comes 49.6 ps before the late clock of the
+reference register (378.3 ps). Two hold buffers of the input register's
+bit 12 (57.7 ps) stand on this path, ahead of the branch to the decode. On
+the ECO design the same path spends 517.1 ps, with 447.8 ps of data arrival.
+
+An eCPRI MAC may therefore take up to 392.5 ps at SS on ``in_tdata[15:8]``,
+``in_tvalid`` and ``in_tlast`` (396.1 ps on the ECO design), which is its
+380 ps and 12.5 ps more. Data that comes later fails setup inside the block
+at ``u_ingress.ready_q``, so the next value of ``in_tready`` is not assured,
+and with it the ingress flow control of the Interface document. The other
+west inputs keep more than 280 ps beyond their budget, ``eg_tready`` keeps
+40.8 ps (40.2 ps on the ECO design) and the south inputs keep 159.8 ps. The
+block's Liberty models carry this logic in the setup arcs of the ports, and
+in ``cps_SS.lib`` of the release 1.1 build ``in_tdata[12]`` needs about
+250 ps more setup than ``in_tdata[61]``. The minimum of 0 also puts 640 hold
+buffers behind the input pins, 608 of them behind ``in_tdata``.
 
 Reset
 -----
@@ -373,8 +449,9 @@ the same view, with a 10% derate. These figures rest on it and are estimates:
   capacitance of the view.
 * Power and static drop, as above.
 
-The Liberty models of the block do not rest on the SRAM views, because every
-port is registered right behind its pin and no port path passes an SRAM.
+The Liberty models of the block do not rest on the SRAM views, because no
+port path passes an SRAM. The input paths that pass logic (Port budgets) end
+at flops of the ingress, the egress and the symbol timer.
 Neither do the register insertion delays or the pin and strap positions. In
 release 1.1 the block's worst setup path is the west port path above and its
 worst hold path (+4.8 ps at FF) runs from ``u_parser.parsed_section[11]`` to

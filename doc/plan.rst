@@ -102,8 +102,61 @@ south     ``sym_*``    510 ps            941 - 510 - 28 = 403 ps
 north     ``scan_*``   40% of the period 537 ps in func, 5.97 ns in shift
 ========= ============ ================= =====================================
 
-Every port is registered right behind its pin, so only the pin wire and one
-buffer stand in these paths. ``eg_*`` drive 10 fF across the die.
+Most input ports are registered right behind their pins, so only the pin
+wire, the input buffer and the hold buffers that the minimum input delay of 0
+needs stand in these paths. Outputs leave their registers through an output
+buffer, and ``in_tready`` and ``eg_tvalid`` also through the gate that holds
+them low in reset. ``eg_*`` drive 10 fF across the die.
+
+Four groups of input paths pass logic ahead of their registers.
+``in_tready`` is the register ``u_ingress.ready_q``, and its next value
+depends on whether the beat now at the pins is accepted and is a C-plane
+header. ``in_tvalid``, ``in_tlast`` and the message type in ``in_tdata[15:8]``
+are therefore decoded in the cycle of the beat, ahead of ``u_ingress.ready_q``
+and ``u_ingress.mode_q``, and the accept also sets the ingress push, section
+and resync flags and the ingress clock request. ``eg_tready`` steers the load
+of the egress output register and its skid, and ``sym_tick`` passes the gate
+of its synchronous reset. The worst slack of each group, for the frozen
+design and the ECO (sign-off record runs of release 1.1), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 14 14
+
+   * - Path
+     - Logic
+     - Setup at SS, frozen and ECO
+     - Hold at FF, frozen and ECO
+   * - ``in_tdata[15:8]``, ``in_tvalid`` and ``in_tlast`` to
+       ``u_ingress.ready_q`` and ``u_ingress.mode_q``
+     - message type compare, accept, next mode and next ready
+     - +12.5 ps, +16.1 ps
+     - +31.2 ps, +29.0 ps
+   * - ``in_tvalid`` and ``in_tlast`` to ``u_ingress.input_push_q``,
+       ``input_section_q``, ``resync_q`` and
+       ``u_clock_control.clock_enable[0]``
+     - accept and mode, ingress clock request
+     - +180.3 ps, +184.6 ps
+     - +12.5 ps, +10.5 ps
+   * - ``eg_tready`` to the egress output register (134 flops),
+       ``u_egress.output_valid`` and ``u_egress.output_skid_valid``
+     - load enable of the output register and its skid
+     - +40.8 ps, +40.2 ps
+     - +52.0 ps, +51.2 ps
+   * - ``sym_tick`` to ``u_symbol_timer.tick``
+     - synchronous reset gate
+     - +195.3 ps, +195.2 ps
+     - +12.0 ps, +10.8 ps
+
+The first group holds the block's worst setup path, from ``in_tdata[12]`` to
+``u_ingress.ready_q``, which spends 520.7 ps of the 533 ps west budget. The
+eCPRI MAC therefore has only 12.5 ps beyond its 380 ps on ``in_tdata[15:8]``,
+``in_tvalid`` and ``in_tlast`` (16.1 ps on the ECO). The west, east and
+south inputs registered behind their pins keep at least 159.8 ps of setup
+slack at SS and 6.3 ps of hold slack at FF, both on ``sym_num`` (159.7 and
+5.1 ps on the ECO). The Integration document (Port budgets) gives the slack
+of every port group. Fourteen bits of ``in_tkeep`` reach no register,
+since only bits 0 and 8 are read.
 
 The SRAMs have typical views only. Their 218 ps clock-to-output, with the 10%
 derate on typical-only views, becomes 240 ps, which leaves about 670 ps for
