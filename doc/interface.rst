@@ -486,3 +486,65 @@ word, the symbol window and tick rules, the counters, the latency figures
 the same in both designs. A lane takes an expanded section in one cycle, like
 any other section, although it may reach more RUs and so give egress more
 sections to carry.
+
+reMask = 0 after the metal ECO
+------------------------------
+
+The metal ECO design is the ECO design with one more rule, and the rest of
+this document, the numPrbc = 0 rule included, holds for it. A section with
+reMask = 0 names no resource element of its PRBs. A DU that shares the carrier
+with LTE sends such sections where LTE takes every resource element of the PRB
+range, and an RU may reject a whole message that holds one. In the metal ECO
+design a section with reMask = 0 is accepted at ingress and writes nothing for
+any RU, like a section that lies wholly outside the carrier. It is never
+sent, it replaces no earlier section on its table entry, and it counts
+nothing. No counter of the block (Registers) counts it, ``late`` and
+``replaced`` included.
+
+The ef rule comes first. A section with ef = 1 ends its message whatever its
+reMask (C-plane messages). Every other section of the message is decided on
+its own, so sections before and after a section with reMask = 0 are written
+as in the ECO design. Admission never reads reMask, so ``in_tready`` gives
+the same pattern for a message as for the same message with every reMask
+set, and a section with reMask = 0 takes its ingress cycle like any other
+section. The latency figures are unchanged.
+
+The cases, each for one section of a C-plane message whose header passes
+every check and whose symbol is admitted:
+
+==== == ========= ======== ==================================================
+Case ef reMask    numPrbc  Outcome
+==== == ========= ======== ==================================================
+1    0  not 0     any      as in the ECO design, with reMask passed to every
+                           RU unchanged
+2    0  0         1 to 255 accepted, nothing written for any RU, nothing
+                           counted
+3    0  0         0        the same as case 2: the range is not expanded for
+                           any RU
+4    0  0         any      on a table entry that an earlier section of the
+                           same symbol and layer wrote for an RU, the earlier
+                           section stays, is sent, and ``replaced`` does not
+                           count
+5    0  not 0     any      on a table entry that only a section with
+                           reMask = 0 met earlier, the entry is written as
+                           the first one and ``replaced`` does not count
+6    0  0         any      after its symbol was ticked, or with its parity
+                           cleared, nothing is written and ``late`` does not
+                           count
+7    1  0         any      ends the message: it and every later section are
+                           dropped and ``format`` counts once, and earlier
+                           sections are kept
+==== == ========= ======== ==================================================
+
+For example, a message for symbol n and layer 0 holds three sections, all
+with startPrbc = 100, in this order: numPrbc = 10 with reMask = 0xfff, numPrbc
+= 20 with reMask = 0, and numPrbc = 0 with reMask = 0. An RU whose window
+starts at 100 receives the first section alone, with startPrbc = 0 and numPrbc
+= 10, and its ``replaced`` counter stays at its value. Without the second and
+third sections the outcome is the same.
+
+The header of an RU's message counts only the sections that it carries
+(numberOfSections), so a message never counts a section with reMask = 0. An
+RU receives no message for a symbol and layer in which no section with
+reMask other than 0 reaches its window, and the sequence ID of that RU and
+layer does not advance.
