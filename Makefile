@@ -30,7 +30,7 @@ route_fix = rm -f $(@D)/no_access.txt; \
 	  test -s $(@D)/no_access.txt && \
 	  CPS_NO_ACCESS=$(@D)/no_access.txt CPS_SPEF=$(1) $(run_stage) flow/route_fix.tcl; }
 
-.PHONY: all synth floorplan power place cts route fix final views signoff test bench bench-eco early check-floorplan
+.PHONY: all synth floorplan power place cts route fix final views signoff signoff-cps signoff-eco test bench bench-eco early check-floorplan
 .DELETE_ON_ERROR:
 
 all: final
@@ -130,16 +130,21 @@ $(BUILD)/views/inputs.sha256: $(BUILD)/final/cps.odb flow/views.tcl flow/views_t
 $(BUILD)/views/cps.lef: $(BUILD)/final/cps.odb $(BUILD)/views/inputs.sha256
 	$(run_stage) flow/views.tcl
 
-# sign-off of the frozen design and of the ECO
-# the command and the project's own checks run on both, and any one failing fails the target
-signoff: final views eco-src eco-final eco-views
-	rm -f $(BUILD)/signoff.failed
-	$(SIGNOFF) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory own-checks || touch $(BUILD)/signoff.failed
-	{ $(MAKE) --no-print-directory eco-frozen-check && \
-	  signoff run signoff/cps_eco.toml -j $(THREADS) --out $(ECO)/signoff; } || touch $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory own-checks-eco || touch $(BUILD)/signoff.failed
-	test ! -e $(BUILD)/signoff.failed
+# sign-off of the three designs
+# Each design's views, sign-off and own checks run beside the next design's stages, so make is
+# run again with -j, and -k lets every check run when one fails. Its status is the verdict.
+SIGNOFF_TARGETS := views signoff-cps own-checks eco-views signoff-eco own-checks-eco \
+	metal-views signoff-metal own-checks-metal
+
+signoff:
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_TARGETS)
+
+signoff-cps: final
+	$(SIGNOFF) --out $(BUILD)/signoff
+
+signoff-eco: eco-src eco-final
+	$(MAKE) --no-print-directory eco-frozen-check
+	signoff run signoff/cps_eco.toml -j $(THREADS) --out $(ECO)/signoff
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
@@ -176,3 +181,4 @@ FORCE:
 include mk/own_checks.mk
 include mk/eco_flow.mk
 include mk/eco.mk
+include mk/metal_eco.mk
