@@ -161,7 +161,7 @@ check-floorplan: place
 
 # continuous integration
 # each step runs even when an earlier one failed, and the last line counts them
-TEST_STEPS := bench bench-eco synth place early check-floorplan
+TEST_STEPS := bench bench-eco metal-case-ci synth place early check-floorplan
 
 test:
 	@passed=0; failed=0; \

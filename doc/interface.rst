@@ -507,7 +507,9 @@ its own, so sections before and after a section with reMask = 0 are written
 as in the ECO design. Admission never reads reMask, so ``in_tready`` gives
 the same pattern for a message as for the same message with every reMask
 set, and a section with reMask = 0 takes its ingress cycle like any other
-section. The latency figures are unchanged.
+section. A message all of whose sections have reMask = 0 is admitted as any
+other, so it opens the parity of its symbol, and that parity counts ``lost``
+when a tick clears it (Ticks). The latency figures are unchanged.
 
 The cases, each for one section of a C-plane message whose header passes
 every check and whose symbol is admitted:

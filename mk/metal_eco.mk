@@ -3,13 +3,14 @@ METAL := build/cps_metal_eco
 METAL_RTL := $(addprefix $(METAL)/src/,$(RTL))
 METAL_BENCH_INPUTS := $(ECO_BENCH_INPUTS) eco/metal/tb.patch eco/metal/design.json
 
-.PHONY: metal-src metal-bench metal-bench-ci metal-case-ci metal-synth signoff-metal own-checks-metal metal-layers metal-cones metal-map metal-route metal-final metal-views
+.PHONY: metal-src metal-bench metal-bench-ci metal-case-ci metal-synth signoff-metal own-checks-metal metal-layers metal-cones metal-map metal-route metal-fix metal-final metal-views
 
 metal-src: $(METAL)/src/design.json
 metal-synth: $(METAL)/synth/cps.v
 metal-cones: $(METAL)/cones/cones.txt
 metal-map: $(METAL)/map/cps.odb
 metal-route: $(METAL)/route/cps.odb
+metal-fix: $(METAL)/fix/cps.odb
 metal-final: $(METAL)/final/cps.odb
 metal-views: $(METAL)/views/cps.lef
 
@@ -81,11 +82,24 @@ $(METAL)/route/inputs.sha256: $(METAL)/map/cps.odb flow/metal_route.tcl $(SETTIN
 $(METAL)/route/cps.odb: $(METAL)/map/cps.odb $(METAL)/route/inputs.sha256
 	$(run_stage) flow/metal_route.tcl
 
-# final database, parasitics and views, as for the other designs
-$(METAL)/final/inputs.sha256: $(METAL)/route/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE
+# slew repair with spare buffers on the extracted routes
+$(METAL)/extract/inputs.sha256: $(METAL)/route/cps.odb flow/extract.tcl $(SETTINGS) FORCE
 	@$(hash_inputs)
 
-$(METAL)/final/cps.odb: $(METAL)/route/cps.odb $(METAL)/final/inputs.sha256
+$(METAL)/extract/cps.spef: $(METAL)/route/cps.odb $(METAL)/extract/inputs.sha256
+	$(run_stage) flow/extract.tcl
+
+$(METAL)/fix/inputs.sha256: $(METAL)/route/cps.odb $(METAL)/extract/cps.spef flow/metal_fix.tcl flow/metal_route.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(METAL)/fix/cps.odb: $(METAL)/route/cps.odb $(METAL)/fix/inputs.sha256
+	CPS_SPEF=$(METAL)/extract/cps.spef $(run_stage) flow/metal_fix.tcl
+
+# final database, parasitics and views, as for the other designs
+$(METAL)/final/inputs.sha256: $(METAL)/fix/cps.odb flow/final.tcl flow/final_timing.tcl flow/spare_reach.tcl flow/placement_picture.tcl $(SETTINGS) $(SDC) FORCE
+	@$(hash_inputs)
+
+$(METAL)/final/cps.odb: $(METAL)/fix/cps.odb $(METAL)/final/inputs.sha256
 	$(run_stage) flow/final.tcl
 
 $(METAL)/views/inputs.sha256: $(METAL)/final/cps.odb flow/views.tcl flow/views_timing.tcl $(SETTINGS) $(SDC) FORCE
@@ -95,7 +109,7 @@ $(METAL)/views/cps.lef: $(METAL)/final/cps.odb $(METAL)/views/inputs.sha256
 	$(run_stage) flow/views.tcl
 
 # sign-off and the project's own checks, with the layers that the change touches
-signoff-metal: metal-src metal-final
+signoff-metal: metal-src metal-synth metal-final
 	signoff run signoff/cps_metal_eco.toml -j $(THREADS) --out $(METAL)/signoff
 
 metal-layers: $(METAL)/final/cps.odb

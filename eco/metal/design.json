@@ -40,8 +40,7 @@
       "+test=skipped_tick",
       "+test=rewrite",
       "+test=drops",
-      "+test=full_carrier",
-      "+test=mask_zero"
+      "+test=full_carrier,mask_zero"
     ]
   },
   "spec": "doc/interface.rst",
