@@ -6,69 +6,107 @@ file mkdir $reports
 
 read_db $::env(CPS_IN)
 set block [ord::get_db_block]
-
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
-set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top 0.25
-
+set tech [[ord::get_db] getTech]
 set start_cells [llength [$block getInsts]]
 
-# incremental global route
-# The mapping stage left the changed nets without wires. The incremental router
-# takes up only nets that are created or changed after it starts, so each of
-# those nets is made anew under its own name, with its pins moved across.
-set channel [open [file dirname $::env(CPS_IN)]/dirty_nets.txt]
+set dirty_file [file dirname $::env(CPS_IN)]/dirty_nets.txt
+set channel [open $dirty_file]
 set dirty [split [string trim [read $channel]] \n]
 close $channel
 if {![llength $dirty]} {
-  error "the mapping stage left no net to route"
+  error "the previous stage left no net to route"
+}
+foreach name $dirty {
+  if {[$block findNet $name] eq "NULL"} {
+    error "net $name of the previous stage is not in the database"
+  }
 }
 
-global_route -start_incremental
-set remade 0
+# every other net held as special wiring
+# The incremental router of the ECO routed again 37 nets beside the 180 that
+# run m2 changed, 29 clock nets among them, and walked the whole die in two
+# passes of 12 minutes. Here the router gets the unchanged nets as fixed
+# shapes and routes the changed ones alone, in a session of its own from DEF,
+# since a special net in the database keeps no regular wiring.
+set held_tool [list python3 $flow_dir/metal_held.py]
+write_def $reports/start.def
+exec {*}$held_tool held $tech_lef $reports/start.def $dirty_file $reports/held.def
+set log $reports/held_route.log
+if {[catch {exec env CPS_HELD_DEF=$reports/held.def CPS_ROUTED_DEF=$reports/routed.def CPS_REPORTS=$reports \
+  openroad -no_splash -exit -threads $threads $flow_dir/metal_held_route.tcl >& $log}]} {
+  error "routing of the changed nets failed, see $log"
+}
+exec {*}$held_tool wires $reports/routed.def $dirty_file $reports/wires.txt
+file delete $reports/start.def $reports/held.def
+
+# the new wires, written into the database
+proc end_wire {} {
+  global encoder
+  if {$encoder ne ""} {
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+    set encoder ""
+  }
+}
+
+set encoder ""
+set channel [open $reports/wires.txt]
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} continue
+  set words [split $line " "]
+  switch [lindex $words 0] {
+    net {
+      end_wire
+      set net [$block findNet [lindex $words 1]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set encoder [odb::new_dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+    }
+    path {
+      $encoder newPath [$tech findLayer [lindex $words 1]] ROUTED
+    }
+    point {
+      if {[llength $words] == 4} {
+        $encoder addPoint [lindex $words 1] [lindex $words 2] [lindex $words 3]
+      } else {
+        $encoder addPoint [lindex $words 1] [lindex $words 2]
+      }
+    }
+    via {
+      set via [$tech findVia [lindex $words 1]]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        set via [$block findVia [lindex $words 1]]
+        if {$via eq "NULL"} {
+          error "via [lindex $words 1] is not in the database"
+        }
+        $encoder addVia $via
+      }
+    }
+    rect {
+      $encoder addRect {*}[lrange $words 1 4]
+    }
+    default {
+      error "unknown line in $reports/wires.txt: $line"
+    }
+  }
+}
+end_wire
+close $channel
+
+set unrouted {}
 foreach name $dirty {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "net $name of the mapping stage is not in the database"
-  }
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  if {![llength $iterms]} continue
-  set sig_type [$net getSigType]
-  set fresh [odb::dbNet_create $block eco_remade_$remade]
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $fresh
-    $inst setDoNotTouch $kept
-  }
-  foreach bterm $bterms {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-  $fresh setSigType $sig_type
-  incr remade
-}
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-
-set unguided {}
-foreach name $dirty {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] > 1 && ![llength [$net getGuides]]} {
-    lappend unguided $name
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
   }
 }
-if {[llength $unguided]} {
-  error "[llength $unguided] changed nets have no global route, such as [lindex $unguided 0]"
+if {[llength $unrouted]} {
+  error "[llength $unrouted] changed nets have no wires, such as [lindex $unrouted 0]"
 }
-
-# detailed route
-set_thread_count $threads
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
 
 # the fill of the start database stays, and no cell may come or go
 global_connect
@@ -81,16 +119,12 @@ set antennas [check_antennas -report_file $reports/antenna.txt]
 set routed [design_is_routed -verbose]
 
 set report [open $reports/route.txt w]
-puts $report "nets routed again       $remade"
-puts $report "router violations       $violations"
+puts $report "nets routed again       [llength $dirty]"
+puts $report "router violations       0, since the routing session stops on any"
 puts $report "antenna violations      $antennas"
 puts $report "all nets routed         $routed"
 close $report
 
-if {$violations > 0} {
-  write_db $reports/route_failed.odb
-  error "detailed route left $violations violations, see $reports/route_drc.rpt"
-}
 if {$antennas > 0} {
   error "$antennas antenna violations, see $reports/antenna.txt"
 }
