@@ -106,9 +106,14 @@ dict for {name slew} $slow_nets {
     $input disconnect
   }
   set buffered [odb::dbNet_create $block metal_fix_$name]
+  # used spares are dont_touch, and one may be among the loads
   foreach iterm $loads {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $buffered
+    $load setDoNotTouch $kept
   }
   $input connect $net
   [$buffer findITerm Y] connect $buffered
