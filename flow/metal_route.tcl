@@ -30,13 +30,39 @@ foreach name $dirty {
 # since a special net in the database keeps no regular wiring.
 set held_tool [list python3 $flow_dir/metal_held.py]
 write_def $reports/start.def
-exec {*}$held_tool held $tech_lef $reports/start.def $dirty_file $reports/held.def
-set log $reports/held_route.log
-if {[catch {exec env CPS_HELD_DEF=$reports/held.def CPS_ROUTED_DEF=$reports/routed.def CPS_REPORTS=$reports \
-  openroad -no_splash -exit -threads $threads $flow_dir/metal_held_route.tcl >& $log}]} {
-  error "routing of the changed nets failed, see $log"
+
+# A held net that the router meets in a violation, such as a short at a pin
+# that it lies beside (run m3's slew repair), is released and routed again
+# with the changed nets, up to three times.
+set routed_file $reports/routed_nets.txt
+set routed_nets $dirty
+for {set attempt 1} {1} {incr attempt} {
+  set channel [open $routed_file w]
+  puts $channel [join $routed_nets \n]
+  close $channel
+  exec {*}$held_tool held $tech_lef $reports/start.def $routed_file $reports/held.def
+  set log $reports/held_route_$attempt.log
+  if {![catch {exec env CPS_HELD_DEF=$reports/held.def CPS_ROUTED_DEF=$reports/routed.def CPS_REPORTS=$reports \
+    openroad -no_splash -exit -threads $threads $flow_dir/metal_held_route.tcl >& $log}]} {
+    break
+  }
+  set released {}
+  if {[file exists $reports/route_drc.rpt]} {
+    set channel [open $reports/route_drc.rpt]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      if {$name ni $routed_nets && $name ni $released && [$block findNet $name] ne "NULL"} {
+        lappend released $name
+      }
+    }
+    close $channel
+  }
+  if {$attempt == 3 || ![llength $released]} {
+    error "routing of the changed nets failed, see $log"
+  }
+  puts "released from the held nets: $released"
+  lappend routed_nets {*}$released
 }
-exec {*}$held_tool wires $reports/routed.def $dirty_file $reports/wires.txt
+exec {*}$held_tool wires $reports/routed.def $routed_file $reports/wires.txt
 file delete $reports/start.def $reports/held.def
 
 # the new wires, written into the database
@@ -98,7 +124,7 @@ end_wire
 close $channel
 
 set unrouted {}
-foreach name $dirty {
+foreach name $routed_nets {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     lappend unrouted $name
@@ -119,7 +145,8 @@ set antennas [check_antennas -report_file $reports/antenna.txt]
 set routed [design_is_routed -verbose]
 
 set report [open $reports/route.txt w]
-puts $report "nets routed again       [llength $dirty]"
+puts $report "nets routed again       [llength $routed_nets]"
+puts $report "held nets released     [expr {[llength $routed_nets] - [llength $dirty]}]"
 puts $report "router violations       0, since the routing session stops on any"
 puts $report "antenna violations      $antennas"
 puts $report "all nets routed         $routed"
