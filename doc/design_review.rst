@@ -394,3 +394,108 @@ by run r5's sign-off and its reports, not by the review.
        loads and left its slew unchanged.
      - run r6 record (worst slew 257.3 ps, 80.4%, at a slew buffer's
        input); release 1.1 record (255.2 ps, 79.8%)
+
+Metal ECO review
+----------------
+
+The reMask = 0 change and its metal-only implementation were reviewed from
+the requirements and the new sections of the plan and the interface
+specification alone, after the first mapping (run m1) and before any of it
+was routed to completion. The reviewer did not see the RTL or the reports.
+Bench runs are of the metal ECO design's bench
+(``signoff/cps_metal_eco.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan timed only the new reMask branch. The old next state of
+       ``clip_live`` gains a spare gate and the wire to it, on a path that
+       had 89 to 129 ps of setup slack in the ECO design. Run m1's mapping
+       put lane 5's gate 40 um from the register, and the placement
+       estimate read -85 ps there and -105 ps on lane 2.
+     - high
+     - The node that joins the old next state to the new logic is kept
+       apart from the ABC mapping and takes the free spare nearest the
+       register that has its function, the lane with the farthest nearest
+       candidate first. The map stage times every changed register on the
+       placement estimate and stops below +25 ps.
+     - run m1 map (the failure), run m2 map and final timing
+   * - M2
+     - The path length was not bounded. A spare 20 um from any of the 13
+       registers of a cone can stand far from the pins that it connects,
+       and ABC's area mapping may chain the OR tree.
+     - medium
+     - ABC maps for the fewest levels first. Each gate takes the spare
+       nearest the mean place of its wired pins, and the timing check of M1
+       covers whatever the placement still gives.
+     - run m2 map (levels and estimate by lane)
+   * - M3
+     - The plan said the shortest branch of the new path passes four gates.
+       A tree over six first-level outputs has a leaf at depth two.
+     - low
+     - The plan gives at least three gates on the reMask branch and notes
+       that the old branch only becomes slower.
+     - run m2 final timing at FF
+   * - M4
+     - The router moves neighbours of the rerouted nets, clock wires among
+       them, and the frozen check holds only the tree's cells, places and
+       sinks.
+     - medium
+     - The route stage holds every unchanged net as special wiring in a
+       routing session of its own, so only the changed nets are routed.
+       ``scripts/layers_changed`` names any clock net whose routing changed.
+       Run m2, with the incremental router, changed 29 clock nets.
+     - runs m2 and m3 records
+   * - M5
+     - "Counts nothing" and the comparison with a section outside the
+       carrier left open whether a counter ahead of the lanes sees the
+       section.
+     - low
+     - The specification states that no counter of the block counts it.
+       No counter before the lanes counts sections.
+     - ``mask_zero``
+   * - M6
+     - The sentence on suppressed messages covered only an RU to which every
+       section of a symbol had reMask = 0, and not one layer of several or a
+       section outside the window beside it, nor the sequence ID.
+     - low
+     - The rule is given per symbol, layer and RU, with the sequence ID not
+       advancing.
+     - ``mask_zero``
+   * - M7
+     - ``in_tready`` for a message with reMask = 0 sections was not stated.
+     - low
+     - Admission never reads reMask, so ``in_tready`` is that of the same
+       message with every reMask set.
+     - ``mask_zero``, ``admission``
+   * - M8
+     - No stage repairs slew or antennas after the route, and a spare has
+       no diode.
+     - low
+     - The route stage fails on any antenna violation. A fix stage on the
+       extracted routes gives each signal net over 80% of the slew limit a
+       spare buffer behind its driver, with rewiring only. In run m2 one
+       unchanged net passed 80% through the coupling of new wires beside it.
+     - run m2 route and fix
+   * - M9
+     - The ceiling of 400 nets routed again was not derived in numbers.
+     - low
+     - The plan gives 180 nets at the map stage and three for each net that
+       the slew repair buffers. With the changed nets routed alone, no
+       neighbour adds to them.
+     - runs m2 and m3 sign-off figure ``nets_rerouted``
+   * - M10
+     - Making the metal ECO a level of ``make signoff`` lets a miss there
+       hold up the two designs that the requirements name.
+     - low
+     - None. Release 1.2 is one sign-off of three designs. ``make signoff``
+       runs with ``-k``, so a miss of the metal ECO design leaves the other
+       two verdicts whole.
+     - ``make signoff``

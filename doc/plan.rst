@@ -868,3 +868,246 @@ allows for 1,392 cone cells and 400 repair buffers. Nets routed again are the
 nets of the new cells and of the changed registers, 1,833 at the patch, plus
 the nets that the router moves to make room: a ceiling of 4,000 allows about
 as many moved neighbours again.
+
+Metal ECO
+---------
+
+The metal ECO design is the ECO design with one more rule: a section with
+reMask = 0 writes nothing (Interface, reMask = 0 after the metal ECO). It is
+made in the metal layers alone, on the ECO design's final database, with the
+spare groups that the respin placed beside every lane. No cell is added,
+removed, moved or resized, fill included. The change reconnects spare gates
+and their tie cells and routes the changed nets again on M1 to M7. The clock
+tree cells, the pins and their order, the outline, and the power layers M8
+and M9 with the vias V7 and V8 stay as they are. The frozen design and the
+ECO design still build to their own databases, since none of their stages
+reads a file of this change.
+
+Where the change goes
+~~~~~~~~~~~~~~~~~~~~~
+
+Every write of a lane, its ``late`` event and the ``replaced`` count that the
+bitmap keeps follow from ``clip_wanted``, the AND of the valid bit, the beam
+map enable and the register ``clip_live`` of the first clip stage. The patch
+(``eco/metal/rtl.patch``, applied after ``eco/rtl.patch``) adds one term to
+the next state of ``clip_live``, the OR of the twelve reMask bits of the
+captured section (``mask_live``). A section with reMask = 0 then leaves the
+lane exactly as a section whose clip is empty, so no other register of the
+lane changes and none outside the lanes. The ef rule is decided in the parser
+before the broadcast, so it still comes first. No counter ahead of the lanes
+counts sections. The change is one register in each of the six lanes,
+``clip_live``, named in ``eco/metal/changed_registers``.
+
+Stages
+~~~~~~
+
+Each stage has its own script and checkpoint under ``build/cps_metal_eco/``:
+
+============ ========================== ============================================
+Stage        Script                     Result
+============ ========================== ============================================
+src          ``mk/metal_eco.mk``        the RTL with ``eco/rtl.patch`` and
+                                        ``eco/metal/rtl.patch`` applied, the bench
+                                        with ``eco/tb.patch`` and
+                                        ``eco/metal/tb.patch``, and the design file
+synth        ``flow/synth.tcl``         the resynthesized netlist, which sign-off's
+                                        equivalence compares with the final one
+cones        ``flow/metal_cones.tcl``   the logic that each changed register gains,
+                                        from the two versions of its module
+map          ``flow/metal_map.tcl``     that logic mapped onto spare gates within
+                                        reach, wired in and timed
+route        ``flow/metal_route.tcl``   global and detailed routing of the changed
+                                        nets alone, with every other net held as
+                                        special wiring (Routing below), and every
+                                        cell and the fill in place
+extract, fix ``flow/extract.tcl``,      extraction, and a spare buffer behind the
+             ``flow/metal_fix.tcl``     driver of each signal net over 80% of the
+                                        slew limit, routed by the route stage's
+                                        script
+final, views ``flow/final.tcl``,        final database, GDS, parasitics and
+             ``flow/views.tcl``         hand-off views
+============ ========================== ============================================
+
+Mapping
+~~~~~~~
+
+The cones stage reads the lane module of the ECO design and of the metal ECO
+design into one Yosys miter, whose two copies share their inputs, so that
+opt_merge joins all logic that the two have in common. The cells in the
+fan-in of the new ``clip_live`` next state that are not in the fan-in of the
+old one are the changed cone. Its inputs are the old next state (``old_d``)
+and registers of the module, and its output is the new next state
+(``new_d``). For this patch it is a 12-input OR of ``capture_section[15:4]``
+and an AND of that OR with ``old_d``. The stage stops when an input is of
+another kind, because only those two kinds of net exist in the database under
+a name that the stage can find.
+
+The map stage finds, by query on the database, for each lane: the flop of
+each cone input by its register name, the net on the D pin of ``clip_live``,
+and every free spare gate within 20 um of one of the cone's 13 registers (a
+spare is free while its output drives nothing). The capture flops are SDFH
+cells with QN alone, so each cone input arrives inverted, and the cone gets
+an inverter there that the mapping absorbs.
+
+Each spare master serves as itself and with some inputs held by its group's
+TIEHI or TIELO cell, such as an AO21 with A2 held high as a 2-input OR, or a
+MAJ with one input held low as an AND. The functions come from the masters'
+Liberty views, and a held configuration is kept when it still depends on
+every free input. The node that drives ``new_d`` joins the old next state to
+the new logic. It stays as the cones stage wrote it and takes the free spare
+nearest the register among all masters that have its function, since the old
+path gains this gate and must keep its setup slack. Lanes take their join
+spares first, the lane whose nearest candidate lies farthest first, because
+the first ECO used most spares beside the clip registers. ABC then maps the
+rest of each lane's cone for the fewest levels and then the fewest gates onto
+the configurations of the masters in the lane's reach. Each mapped gate takes
+the nearest free spare of any master that has its function up to the order
+of the inputs, nearest the mean place of the pins it is wired to so far, in
+the order of the cone from its inputs. A function that runs out of spares in
+reach is made dearer and the lane is mapped again, up to eight rounds, and
+the stage stops when a lane cannot be served.
+
+The old next state stays on its driver, which now also drives the join, and
+the D pin of ``clip_live`` moves to the join's output. The stage checks that
+no cell was added, moved or resized, and takes the wires off every net that
+gained or lost a pin, the tie nets of the groups used among them. It then
+times every changed register at SS on the placement estimate and stops below
++25 ps there. The estimate read 77 to 146 ps at ``clip_live`` in the ECO
+design, where sign-off read 89 to 129 ps, so 25 ps on the estimate keeps the
++5 ps target. The report (``map/map.txt``) gives each used spare, its group,
+its held inputs and its distance to the cone.
+
+Spares and gates
+~~~~~~~~~~~~~~~~
+
+The first ECO used 103 of the 1,320 spare gates. Each lane's cone needs 12
+spares, 11 for the reMask OR, whose first level takes the inverted inputs in
+pairs, and one join. In the map stage of run m2 the lanes had these spares
+free within reach, after every lane's join was taken, and used these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 8 40 16 10 10
+
+   * - Lane
+     - Free in reach
+     - Gates
+     - Spares of the reMask OR
+     - Join spare, um from the register
+     - Setup before, ps
+     - Setup after, ps
+   * - 0
+     - 37
+     - 12
+     - 1 AO21x1, 1 AO22x1, 1 AOI21x1, 2 MAJx2, 2 NAND2x1, 3 OAI21x1, 1 OR2x2
+     - OA21x2, 15.1
+     - +94.5
+     - +43.5
+   * - 1
+     - 75
+     - 12
+     - 2 AO21x1, 2 AOI21x1, 2 MAJx2, 2 NAND2x1, 1 OA21x2, 2 OAI21x1
+     - OA21x2, 4.2
+     - +128.1
+     - +101.0
+   * - 2
+     - 55
+     - 12
+     - 1 AO21x1, 1 AO22x1, 2 AOI21x1, 2 MAJx2, 2 NAND2x1, 2 OAI21x1, 1 OR2x2
+     - AO21x1, 11.3
+     - +76.7
+     - +26.9
+   * - 3
+     - 82
+     - 12
+     - 1 AO21x1, 1 AO22x1, 2 AOI21x1, 1 MAJx2, 2 NAND2x1, 1 OA21x2, 2 OAI21x1, 1 OR2x2
+     - AO22x1, 9.9
+     - +145.6
+     - +86.4
+   * - 4
+     - 80
+     - 12
+     - 2 AO22x1, 2 AOI21x1, 1 MAJx2, 3 NAND2x1, 2 OA21x2, 1 OAI21x1
+     - AND2x2, 7.6
+     - +132.9
+     - +90.7
+   * - 5
+     - 51
+     - 12
+     - 1 AO22x1, 2 AOI21x1, 1 MAJx2, 1 NAND2x1, 1 OA21x2, 3 OAI21x1, 2 OR2x2
+     - AO21x1, 11.5
+     - +134.4
+     - +81.7
+
+Every lane has at least three times the spares it needs in reach, and at
+least two masters for each function it uses, so a lane whose groups lack one
+master is served by another. Lane 0 has the fewest, because its capture flops
+stand at the north edge beside its table macros, and lane 2 keeps the least
+setup slack, because the spares beside its register were used by the first
+ECO.
+
+Timing
+~~~~~~
+
+The old path into ``clip_live`` gains the join spare and its short wire,
+and the worst setup path into the register loses 27 to 59 ps on the
+placement estimate. Lane 2 keeps the least, +26.9 ps. The reMask branch runs
+from a capture flop through four levels of spares near the capture flops and
+then across the lane to the join, up to about 115 um, driven by an x1 spare.
+It is the slower branch on some lanes and is covered by the same check. At FF
+the reMask branch passes at least three spares and the long wire, and the old
+branch only becomes slower, so neither should set the design's worst hold
+path. At sign-off in run m2 the six ``clip_live`` registers read +37.6 ps
+(lane 2) to +94.7 ps of setup at SS and +81.0 to +106.4 ps of hold at FF,
+and the worst setup path of the design stays the west port path (+17.2 ps at
+SS in runs m2 and m3). Run m2 lost 0.4 ps of FF hold at a beam map SRAM
+input, after its incremental router had changed 12 clock nets, and run m3,
+which moves no other wire, keeps the ECO design's worst hold path and its
++5.1 ps (final stage).
+
+Slew is judged on the extracted routes. New wires add coupling to the
+unchanged nets beside them, so a net that the ECO design held just under 80%
+of the slew limit can pass it. The fix stage gives each signal net over 80%
+at SS the free spare buffer nearest its driver, within 20 um, which takes
+every load, and routes the changed nets with the route stage's script.
+It stops on a clock or supply pin over 80%, which a spare buffer cannot
+mend.
+
+Routing
+~~~~~~~
+
+The incremental router of the ECO takes up the changed nets, but rips up and
+routes again any neighbour in its way, clock nets among them, and walks the
+whole die in each pass. On run m2's mapping it changed 217 nets, 37 beyond
+the 180 changed ones, 29 of them clock nets, in 26 minutes of detailed
+routing. The route stage therefore writes the mapped database as DEF and
+turns every unchanged net into special wiring with the same shapes
+(``flow/metal_held.py``), widths from the technology or the net's
+non-default rule and ends extended by half the width as in regular wiring.
+An OpenROAD session of its own reads that DEF and routes the changed nets
+alone on M2 to M7 (``flow/metal_held_route.tcl``), so every other wire is a
+fixed shape to it, and stops on any violation. Only the changed nets' routing
+is read back from its DEF, and the route stage writes it into the database
+with OpenDB's wire encoder. A trial limited to M4 and below, which would have
+left M5 to M7 and their vias unchanged, kept one violation through its last
+passes, so the changed nets may use M5 to M7 as well.
+
+Nets routed again
+~~~~~~~~~~~~~~~~~
+
+Each lane changes its 12 input nets, 11 nets inside the cone, ``old_d`` and
+``new_d``, and the tie nets of every group that it uses lose or gain pins,
+180 nets at the map stage of run m2, and the slew repair changes three more
+for each net that it buffers. Since no other net is routed again, the
+ceiling of 400 allows the 180 and a repair of up to 70 nets, with room left.
+
+Masks
+~~~~~
+
+The base layers stay, so a respin needs new masks only for the metal and via
+layers that the route changes. ``scripts/layers_changed`` compares the
+routing of the ECO design's final DEF with that of the metal ECO design, layer
+by layer, counts the nets whose wires or vias differ on each, and names the
+clock nets among them, of which there should be none. Sign-off's frozen
+check holds the base layers, the clock tree cells, the pins, their order, the
+outline, and M8, V7, V8 and M9 to the ECO design's database.

@@ -54,6 +54,19 @@ r6    c2f89d0,    routed repair,   +13.5    0.0          -1.0      0          0 
       clean       designs, and     +16.1                 +5.1                       placed, 62,625
       checkout    release bars                                                      cells, 1,634 hold
                                                                                     buffers
+m1    before      routing,         -104.9   n/a          n/a       n/a        n/a   metal ECO: 66
+      44c73fe,    stopped          on the                                           spare gates; the
+      on 1.1's                     placement                                        estimate found by
+      ECO design                   estimate                                         the review
+m2    44c73fe,    sign-off, only   +17.2    0.0          +4.7      0          0     metal ECO: 72
+      fb5a2b6     the record row                                                    spare gates, 1
+                  failed                                                            spare buffer, 0
+                                                                                    cells added, 205
+                                                                                    nets routed again
+m3    dd87590     final stage      +17.2    0.0          +5.1      0          0     metal ECO with
+      and two                      (final   (final       (final                     the changed nets
+      successors                   stage)   stage)       stage)                     routed alone, 2
+                                                                                    spare buffers
 ===== =========== ================ ======== ============ ========= ========== ===== ==================
 
 .. toctree::
@@ -73,3 +86,6 @@ r6    c2f89d0,    routed repair,   +13.5    0.0          -1.0      0          0 
    e3_eco
    r6_release_attempt
    release_1_1
+   m1_metal_first_map
+   m2_metal_eco
+   m3_metal_eco

@@ -28,6 +28,20 @@ with an empty build folder rebuilt both designs to their hand-off views.
 Release 1.0 is commit 0ae8adf (tag v1.0), signed off for both designs, and
 stays buildable from its own checkout (`runs/release_1_0.rst`).
 
+A third design is on its way to release 1.2. The metal ECO design adds one
+rule to the ECO design, a section with reMask = 0 writes nothing for any RU
+(`doc/interface.rst`, reMask = 0 after the metal ECO), and is made in the
+metal layers alone on the ECO design's final database of release 1.1: 72
+spare gates and their tie cells mapped from the resynthesized change, one
+spare buffer for slew, and no cell added, removed, moved or resized (plan,
+Metal ECO). Run m2 passed every check of the sign-off command but the record
+row, which only a `--record` run writes (`runs/m2_metal_eco.rst`). Run m3,
+with the committed flow, which routes the changed nets alone with every
+other net held, reached the final stage with setup +17.2 ps at SS and hold
++5.1 ps at FF (`runs/m3_metal_eco.rst`). Release 1.2, one `make signoff` of the three designs
+from a clean checkout of one commit, has not been run yet, so the metal ECO
+design is not released.
+
 The RTL is frozen at commit 4880dd9. The outline was fixed then from the
 frozen netlist's measured area, 8,691.7 um2 of standard cells and
 10,393.2 um2 of macros, at 54% starting utilization and 2:1
@@ -38,29 +52,33 @@ from a report, a review or a failing test, and goes in as an ECO.
 
 Figures are from release 1.1: the sign-off command's record runs and the own
 checks of the release build, on each design's final database
-(`runs/release_1_1.rst`, which also gives release 1.0's figures).
+(`runs/release_1_1.rst`, which also gives release 1.0's figures). The metal
+ECO design's are from run m2's sign-off run and own checks
+(`runs/m2_metal_eco.rst`), which passed every check but the record row.
 
-| Target | Specification | Frozen design | ECO design |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +12.5 ps | +16.1 ps |
-| hold at FF | uncertainty 8 ps | +4.8 ps | +5.1 ps |
-| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | 3.0514 |
-| section accepted to table write | 10 edges | 9 edges, checked by the ``admission`` run | same |
-| tick to first egress beat | 9 edges | 7 edges, checked by the ``admission`` run | same |
-| cells | about 50,000 | 58,388 synthesized, 62,625 placed | 58,350 synthesized, 62,990 placed |
-| SLVT share | at most 32% of cells | 0.22% | 0.22% |
-| idle standard-cell power | at most 15% of full load | 7.87% (2.302 of 29.259 mW at TT) | 7.87% (2.304 of 29.274 mW) |
-| static IR drop | at most 2% per rail | VDD 1.58%, VSS 1.54% | VDD 1.58%, VSS 1.54% |
-| die area | at most 37,183 um2, 2:1 at 54% starting utilization | 272.70 x 136.35 um, 56.2% routed | same outline, 56.3% |
-| scan | eight chains within 5% | 8 x 1,471 flops, shift simulation passes | same |
-| clock tree | clock pin slew at TT at most 60 ps | 37.4 ps; insertion 336 to 419 ps at SS | 37.4 ps; 335 to 420 ps |
-| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 255.2 ps of 320 | pass, worst 255.2 ps |
-| DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 |
-| mutants, coverage | signoff's bars | 29/30 and 19/20; 99.76% lines, 99.13% branches | 29/30 and 19/20; 99.76%, 99.14% |
-| hold buffers (respin) | at most 2,390, half of release 1.0 | 1,634 | |
-| spare cells (respin) | at most 2% of cell area, a group within 20 um of every lane, builder and arbiter register | 1,584 cells, 1.78%; worst register 16.4 um from a group | same |
-| ECO, frozen pins, outline, macros | unchanged | | pass: 0 cells moved, 927 removed |
-| ECO goals | cells added at most 1,800, nets routed again at most 4,000 | | 1,292 cells (103 spare gates used), 3,032 nets |
+| Target | Specification | Frozen design | ECO design | Metal ECO design (run m2) |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +12.5 ps | +16.1 ps | +17.2 ps |
+| hold at FF | uncertainty 8 ps | +4.8 ps | +5.1 ps | +4.7 ps |
+| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | 3.0514 | 3.0514 |
+| section accepted to table write | 10 edges | 9 edges, checked by the ``admission`` run | same | same |
+| tick to first egress beat | 9 edges | 7 edges, checked by the ``admission`` run | same | same |
+| cells | about 50,000 | 58,388 synthesized, 62,625 placed | 58,350 synthesized, 62,990 placed | 58,419 synthesized, 62,990 placed, none added |
+| SLVT share | at most 32% of cells | 0.22% | 0.22% | 0.22% |
+| idle standard-cell power | at most 15% of full load | 7.87% (2.302 of 29.259 mW at TT) | 7.87% (2.304 of 29.274 mW) | 7.86% (2.304 of 29.296 mW) |
+| static IR drop | at most 2% per rail | VDD 1.58%, VSS 1.54% | VDD 1.58%, VSS 1.54% | VDD 1.58%, VSS 1.54% |
+| die area | at most 37,183 um2, 2:1 at 54% starting utilization | 272.70 x 136.35 um, 56.2% routed | same outline, 56.3% | same outline, 56.3% |
+| scan | eight chains within 5% | 8 x 1,471 flops, shift simulation passes | same | same |
+| clock tree | clock pin slew at TT at most 60 ps | 37.4 ps; insertion 336 to 419 ps at SS | 37.4 ps; 335 to 420 ps | 37.5 ps; 334 to 420 ps |
+| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 255.2 ps of 320 | pass, worst 255.2 ps | pass, worst 255.3 ps |
+| DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 | pass, 0 |
+| mutants, coverage | signoff's bars | 29/30 and 19/20; 99.76% lines, 99.13% branches | 29/30 and 19/20; 99.76%, 99.14% | 29/30 and 19/20; 99.76%, 99.14% |
+| hold buffers (respin) | at most 2,390, half of release 1.0 | 1,634 | | |
+| spare cells (respin) | at most 2% of cell area, a group within 20 um of every lane, builder and arbiter register | 1,584 cells, 1.78%; worst register 16.4 um from a group | same | 72 spare gates and 1 spare buffer used |
+| ECO, frozen pins, outline, macros | unchanged | | pass: 0 cells moved, 927 removed | |
+| ECO goals | cells added at most 1,800, nets routed again at most 4,000 | | 1,292 cells (103 spare gates used), 3,032 nets | |
+| metal ECO, frozen base layers, clock tree cells, pins, outline, M8, V7, V8, M9 | unchanged | | | pass: 0 changes |
+| metal ECO goals | cells added, removed, moved, resized 0; nets routed again at most 400 | | | 0, 0, 0, 0; 205 nets |
 
 The SRAMs have typical timing views only, derated by 10%, and no layout, so
 every figure that touches them is an estimate. In release 1.1 the worst
@@ -94,12 +112,13 @@ of OpenROAD-flow-scripts found at `$FLOW_HOME/platforms/asap7`
     make test
 
 runs the testbench, coverage and mutants through `signoff`, the ECO's
-testbench on its patched sources, synthesis, the floorplan, power-grid and
-placement stages, the early sign-off run of the constraints on the placed
-database, and the floorplan and scan check. It ends with a line
-`N passed, N failed` and fails on any failure. `.ci/run` calls it. The ECO's
-coverage and mutants are left to `make signoff`, because they would take CI
-past its 20 minutes.
+testbench on its patched sources, the metal ECO's new test (`mask_zero`) on
+its patched sources, synthesis, the floorplan, power-grid and placement
+stages, the early sign-off run of the constraints on the placed database,
+and the floorplan and scan check. It ends with a line `N passed, N failed`
+and fails on any failure. `.ci/run` calls it. The ECO's coverage and
+mutants, and the metal ECO's whole testbench, coverage and mutants, are left
+to `make signoff`, because they would take CI past its 20 minutes.
 
 ## Build
 
@@ -113,13 +132,17 @@ past its 20 minutes.
 | `make eco-cones`, `eco-patch`, `eco-route`, `eco-fix`, `eco-final` | the ECO on the frozen final database, one checkpoint a stage in `build/cps_eco/<stage>/` |
 | `make eco-views` | hand-off views of the ECO design in `build/cps_eco/views/` |
 | `make eco-frozen-table` | rewrites `signoff/cps_eco.frozen.toml` from the patch stage's list of the frozen cells that it removes or replaces; `make signoff` stops the ECO's sign-off when the committed table differs from its build's |
-| `make signoff` | both designs to their views, the sign-off command and the project's own checks on each |
+| `make metal-src`, `metal-synth` | the RTL and testbench with `eco/*.patch` and then `eco/metal/*.patch` applied in `build/cps_metal_eco/src/`, and their synthesis |
+| `make metal-cones`, `metal-map`, `metal-route`, `metal-fix`, `metal-final` | the metal-only ECO on the ECO design's final database, one checkpoint a stage in `build/cps_metal_eco/<stage>/` |
+| `make metal-views` | hand-off views of the metal ECO design in `build/cps_metal_eco/views/` |
+| `make metal-layers` | the layers whose wires or vias the metal ECO changes, and the clock nets among the changed nets (`scripts/layers_changed`) |
+| `make signoff` | the three designs to their views, the sign-off command and the project's own checks on each; each design's checks run beside the next design's stages (`make -k -j 4` inside) |
 
 Each stage reads the previous stage's database and is redone only when the
 content of its inputs changes. `THREADS` (default 4) pins the thread count.
 
-The hand-off views of each design, in `build/cps/views/` and
-`build/cps_eco/views/`:
+The hand-off views of each design, in `build/cps/views/`,
+`build/cps_eco/views/` and `build/cps_metal_eco/views/`:
 
 | File | View |
 |---|---|
@@ -141,9 +164,9 @@ The hand-off views of each design, in `build/cps/views/` and
 | `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | `func` and `shift` mode SDC |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (scan shift, four-state reset, SLVT share, idle power, clock tree, utilization, floorplan), the hold-buffer breakdown, the pin map and the ECO's frozen table |
+| `scripts/` | the project's own checks (scan shift, four-state reset, SLVT share, idle power, clock tree, utilization, floorplan), the hold-buffer breakdown, the pin map, the ECO's frozen table and the metal ECO's changed layers |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `eco/` | the numPrbc = 0 ECO: RTL and testbench patches, the ECO's design file and its changed registers |
+| `eco/` | the numPrbc = 0 ECO: RTL and testbench patches, the ECO's design file and its changed registers; in `eco/metal/` the same for the reMask = 0 metal ECO, applied after them |
 | `doc/` | specification (`plan.rst`), interface, units, design review and integration notes |
 | `runs/` | run table and records |
 | `tests/` | inputs that the project's checks are shown to fail on |
