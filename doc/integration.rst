@@ -475,3 +475,53 @@ against +12.5 and +4.8 ps for the frozen design. Its drop (VDD 1.58%, VSS
 1.2 ps and 0.1 mW. Its delivered SDC writes the port delays against
 ``g_slice[0].u_builder.walk_bits[93]``, the register nearest its own mean
 arrival. Its views land in ``build/cps_eco/views/`` under the same names.
+
+Metal ECO design
+----------------
+
+The metal ECO design is the ECO design with one more rule: a section with
+reMask = 0 writes nothing (Interface document, reMask = 0 after the metal
+ECO). It changes nothing at the ports, and its cells, their places, the fill,
+the clock tree cells, the pins, the outline and the supply layers M8 and M9
+with the vias V7 and V8 are those of the ECO design's database, which
+sign-off's frozen check holds. The pin and strap tables above therefore hold
+for it, and so does every port budget, since no port path passes a changed
+net. ``make metal-views`` writes its views into ``build/cps_metal_eco/views/``
+under the same names as the other designs'.
+
+The change reconnects 72 spare gates of 18 spare groups, the tie nets of
+those groups, and two spare buffers for slew (one in run m2), and routes the
+changed nets again. A respin of the ECO design's masks therefore needs new
+masks only for the layers that the route changes:
+
+===== =================================== ====================================
+Layer Nets changed, run m3 (final stage)  Nets changed, run m2 (sign-off run)
+===== =================================== ====================================
+M1    183                                 191
+V1    183                                 191
+M2    184                                 202
+V2    183                                 198
+M3    183                                 200
+V3    95                                  96
+M4    95                                  98
+V4    13                                  23
+M5    13                                  23
+V5    11                                  12
+M6    11                                  12
+V6    3                                   4
+M7    3                                   4
+===== =================================== ====================================
+
+No supply net changes on any layer, and M8, V7, V8 and M9 carry no change at
+all, so 13 masks of M1 to M7 and V1 to V6 would be made again, and the base
+layers and the four top masks would be kept (``make metal-layers``). Run m3,
+the committed flow, changes 184 nets and no clock net. Run m2, with the
+incremental router, changed 205 nets, 12 of them clock nets.
+
+In run m2's sign-off run it read +17.2 ps of setup at SS, on the west port
+path of the Port budgets section, and +4.7 ps of hold at FF, with drop, power,
+port skew and clock insertion those of the ECO design within 0.4 ps, 0.1 mW
+and 0.01 points of drop. The change lies in the six lanes' clip logic and the
+wires beside it, which no port path reaches, so its Liberty models are not
+expected to differ from the ECO design's at the ports. The two sets of views
+have not been compared.
