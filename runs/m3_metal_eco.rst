@@ -58,4 +58,57 @@ routed the seven nets clean:
 Final stage
 -----------
 
-M3_FINAL
+.. code-block:: text
+
+   corner  setup wns ps  setup tns ps  hold wns ps  hold tns ps
+   SS              17.2           0.0         19.8          0.0
+   TT             134.8           0.0         11.0          0.0
+   FF             185.8           0.0          5.1          0.0
+
+The worst slew is 255.3 ps (79.8%) at ``g_slice[2].u_lane.capture_section[2]``
+SI, as in the ECO design. FF hold keeps the ECO design's +5.1 ps and worst
+path (``g_slice[4].u_lane.table_write_data[51]`` to
+``g_slice[4].u_lane.capture_entry[10]``), where run m2 read +4.7 ps.
+
+Changed layers (``scripts/layers_changed``, the final DEF against the ECO
+design's): 184 signal nets and no clock net, on M1 to M7 and V1 to V6, where
+run m2 changed 205 nets and 12 clock nets. M8, V7, V8, M9 and every supply
+net are unchanged.
+
+.. code-block:: text
+
+   layer  signal nets  supply nets
+   M1             183            0
+   M2             184            0
+   M3             183            0
+   M4              95            0
+   M5              13            0
+   M6              11            0
+   M7               3            0
+
+Stage times on 8 threads, from the dates of the files each stage wrote:
+cones and map 1 minute, route 5, extraction under 1, slew repair with its
+two routing sessions 7, final 5. In run m2 the route took 30 minutes and the
+slew repair 31, since each detailed route walked the whole die.
+
+Own checks and views
+--------------------
+
+All seven own checks passed (``make own-checks-metal``): every scan chain
+passes 256 bits after 1,471 shifts, the four-state reset check, SLVT 0.22%,
+idle 7.86% of the workload (2.304 of 29.297 mW at TT), register insertion
+334.8 to 419.5 ps at SS, 56.26% of the core, and the changed layers above.
+``make metal-views`` wrote the hand-off views into
+``build/cps_metal_eco/views/``.
+
+Sign-off
+--------
+
+A run with ``--record`` (``signoff run signoff/cps_metal_eco.toml -j 8
+--record``) started at the end of the final stage, to write the new level's
+row in ``runs/signoff.csv``. When the work was stopped, 65 minutes in, it had
+passed lock, size, structure, design, parasitics, electrical, slack,
+corners, frozen (0 changes on every kept item), placement, LVS, crossings,
+grid and equivalence, and was still running the bench, coverage, mutants,
+gate simulation, RTL comparison, power, drop, DRC and routing checks. It has
+no verdict, so run m3 is not signed off and no row was written.
