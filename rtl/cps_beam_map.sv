@@ -8,6 +8,7 @@ module cps_beam_map
 
   input logic section_arriving,
   input logic section_beam_read,
+  input logic section_high_next,
   input logic [7:0] section_beam_address,
   input logic parsed_valid,
   input section_t parsed_section,
@@ -80,8 +81,10 @@ module cps_beam_map
 
   assign bcast_valid_next = parsed_valid;
 
-  // the row read at A+2 is asked for while its beat sits in the input register
-  assign clock_request = section_arriving | section_beam_read | parsed_valid | bcast_valid | config_pending;
+  // the row read at A+2 is asked for while its beat sits in the input register, and a high
+  // section's row in the cycle before its read, since its low slot may be empty
+  assign clock_request = section_arriving | section_high_next | section_beam_read | parsed_valid | bcast_valid
+                       | config_pending;
 
   always_ff @(posedge clk) begin
     if (!reset) begin

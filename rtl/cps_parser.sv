@@ -29,6 +29,7 @@ module cps_parser
   input logic admit_drop,
 
   output logic section_beam_read,
+  output logic section_high_next,
   output logic [7:0] section_beam_address,
   output logic parsed_valid,
   output section_t parsed_section,
@@ -337,6 +338,9 @@ module cps_parser
   end
 
   assign rma_valid = state_q == STATE_RMA_ISSUE;
+
+  // the high section is read in the next cycle, also when the low slot of its beat is empty
+  assign section_high_next = slot_high_d;
 
   // the input side takes section beats once the message is admitted
   assign parser_sections = state_q == STATE_SECTIONS || (state_q == STATE_ADMIT && admit_grant && message_open_q);

@@ -8,6 +8,7 @@ module cps_reset_sync (
   logic meta_n;
   logic sync_n;
   logic early_q;
+  logic [1:0] stretch_q;
   logic reset_q;
 
   // both edges of the pin are synchronized, because scan flops have no asynchronous reset
@@ -16,13 +17,16 @@ module cps_reset_sync (
     sync_n <= meta_n;
   end
 
-  // ports are closed one edge before the logic enters reset
+  // reset is held for two edges after the synchronized pin is released, so a pulse sampled at
+  // a single edge still gives three reset edges, which flush the stages that have no reset
   always_ff @(posedge clk) begin
     early_q <= ~sync_n;
-    reset_q <= early_q;
+    stretch_q <= {stretch_q[0], early_q};
+    reset_q <= early_q | (|stretch_q);
   end
 
-  assign reset_early = early_q;
+  // ports close one edge before the logic enters reset and stay closed until it leaves
+  assign reset_early = early_q | reset_q;
   assign reset = reset_q;
 
 endmodule

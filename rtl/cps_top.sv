@@ -73,6 +73,7 @@ module cps_top
   // parsed sections and broadcast
 
   logic section_beam_read;
+  logic section_high_next;
   logic [7:0] section_beam_address;
   logic parsed_valid;
   section_t parsed_section;
@@ -240,6 +241,7 @@ module cps_top
     .admit_grant(admit_grant),
     .admit_drop(admit_drop),
     .section_beam_read(section_beam_read),
+    .section_high_next(section_high_next),
     .section_beam_address(section_beam_address),
     .parsed_valid(parsed_valid),
     .parsed_section(parsed_section),
@@ -313,6 +315,7 @@ module cps_top
     .reset(reset),
     .section_arriving(section_arriving),
     .section_beam_read(section_beam_read),
+    .section_high_next(section_high_next),
     .section_beam_address(section_beam_address),
     .parsed_valid(parsed_valid),
     .parsed_section(parsed_section),
