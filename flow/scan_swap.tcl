@@ -14,19 +14,22 @@ proc is_repeater {master_name} {
 }
 
 # reset synchronizer
-# Its four flops stay plain and out of the chains. Flattening keeps the path
-# of cps_reset_sync only on the first two, so all four are found by tracing
-# rst_n through register stages with only buffers and inverters between them.
+# Its six flops stay plain and out of the chains. rst_n must reach the first
+# two, the synchronizing stages, through buffers and inverters alone, and the
+# stages that hold reset behind them are found by the module's name.
 set synchronizer [dict create]
 foreach inst [$block getInsts] {
   if {[is_flop [[$inst getMaster] getName]] && [string match *reset_sync* [$inst getName]]} {
     dict set synchronizer [$inst getName] 1
   }
 }
+if {[dict size $synchronizer] != 6} {
+  error "cps_reset_sync has [dict size $synchronizer] flops, not six: [dict keys $synchronizer]"
+}
 
 set traced [dict create]
 set nets [list [[$block findBTerm rst_n] getNet]]
-for {set stage 0} {$stage < 4 && [llength $nets] > 0} {incr stage} {
+for {set stage 0} {$stage < 2 && [llength $nets] > 0} {incr stage} {
   set next {}
   set seen [dict create]
   while {[llength $nets] > 0} {
@@ -55,15 +58,14 @@ for {set stage 0} {$stage < 4 && [llength $nets] > 0} {incr stage} {
   }
   set nets $next
 }
-foreach name [dict keys $synchronizer] {
-  if {![dict exists $traced $name]} {
-    error "$name of cps_reset_sync is not on the path of rst_n"
+if {[dict size $traced] != 2} {
+  error "rst_n passes [dict size $traced] flops in its first two register stages, not the two synchronizing flops: [dict keys $traced]"
+}
+foreach name [dict keys $traced] {
+  if {![dict exists $synchronizer $name]} {
+    error "$name on the path of rst_n is not a flop of cps_reset_sync"
   }
 }
-if {[dict size $traced] != 4} {
-  error "rst_n passes [dict size $traced] register stages, not the four of cps_reset_sync: [dict keys $traced]"
-}
-set synchronizer $traced
 
 # swap each flop for its scan twin
 # SDFH equals DFFHQN with SE low. SE goes to scan_en now and SI to the
