@@ -14,7 +14,7 @@ proc is_repeater {master_name} {
 }
 
 # reset synchronizer
-# Its six flops stay plain and out of the chains. rst_n must reach the first
+# Its seven flops stay plain and out of the chains. rst_n must reach the first
 # two, the synchronizing stages, through buffers and inverters alone, and the
 # stages that hold reset behind them are found by the module's name.
 set synchronizer [dict create]
@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
     dict set synchronizer [$inst getName] 1
   }
 }
-if {[dict size $synchronizer] != 6} {
-  error "cps_reset_sync has [dict size $synchronizer] flops, not six: [dict keys $synchronizer]"
+if {[dict size $synchronizer] != 7} {
+  error "cps_reset_sync has [dict size $synchronizer] flops, not seven: [dict keys $synchronizer]"
 }
 
 set traced [dict create]

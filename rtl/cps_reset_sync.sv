@@ -10,6 +10,7 @@ module cps_reset_sync (
   logic early_q;
   logic [1:0] stretch_q;
   logic reset_q;
+  logic closed_q;
 
   // both edges of the pin are synchronized, because scan flops have no asynchronous reset
   always_ff @(posedge clk) begin
@@ -26,7 +27,13 @@ module cps_reset_sync (
   end
 
   // ports close one edge before the logic enters reset and stay closed until it leaves
-  assign reset_early = early_q | reset_q;
+  // closed_q equals early_q | reset_q, held in a flop of its own so that the east port gate
+  // gets no logic between flop and port
+  always_ff @(posedge clk) begin
+    closed_q <= ~sync_n | early_q | (|stretch_q);
+  end
+
+  assign reset_early = closed_q;
   assign reset = reset_q;
 
 endmodule
