@@ -469,6 +469,20 @@ module cps_top
       assert (!((section_beam_read || parsed_valid) && !clock_enable[DOMAIN_BEAM_MAP]));
       assert (!(response_valid && response_ready && !(clock_enable[DOMAIN_CONFIG] && clock_enable[DOMAIN_EGRESS])));
       assert (!(event_pending_q && !clock_enable[DOMAIN_CONFIG]));
+      assert (!(bcast_valid && !clock_enable[DOMAIN_BEAM_MAP]));
+      assert (!((parsed_valid || event_window || event_layer || event_format || event_type || event_rma_failure)
+                && !clock_enable[DOMAIN_INGRESS]));
+      assert (!((u_ingress.input_push_q || head_valid) && !clock_enable[DOMAIN_INGRESS]));
+      assert (!((u_config.accept || (|u_config.write_ru_q) || (|u_config.clear_ru_counters_q)
+                 || u_config.clear_global_counters_q || (|u_config.global_event_q) || (|u_config.ru_event_q)
+                 || u_config.stage_q != u_config.STAGE_IDLE) && !clock_enable[DOMAIN_CONFIG]));
+      for (int ru = 0; ru < LANES; ru++) begin
+        assert (!((bcast_valid || event_late[ru]) && !clock_enable[DOMAIN_LANE + ru]));
+        assert (!((slice_tick || (|slice_clear) || (|table_write_target[ru]) || event_replaced[ru]
+                   || event_section_sent[ru] || event_message_sent[ru]) && !clock_enable[DOMAIN_BUILDER + ru]));
+        assert (!(builder_valid[ru] && builder_ready[ru]
+                  && !(clock_enable[DOMAIN_BUILDER + ru] && clock_enable[DOMAIN_EGRESS])));
+      end
     end
   end
 
