@@ -360,29 +360,31 @@ asynchronously. It reaches only the first stage of a two-flop synchronizer,
 which synchronizes both its assertion and its release. The constraints give it
 the 40% input budget, a bound of one period from the pin to that flop
 (``set_max_delay -ignore_clock_latency``) and no hold check, so the top can
-drive it from any source. With ``rst_n`` first sampled low at edge R, the
-Interface document (Reset) specifies:
+drive it from any source. A pulse of ``rst_n`` that is sampled low at a
+single edge is a whole reset. With ``rst_n`` first sampled low at edge R and
+first sampled high again at edge X, the Interface document (Reset) specifies:
 
-======= ==================================================================
-Edge    State
-======= ==================================================================
-R       ``rst_n`` sampled low
-R + 3   ``in_tready`` and ``eg_tvalid`` low, and they stay low while reset is
-        asserted
-R + 4   every other flop in reset, so no transfer completes at an edge at
-        which the logic behind a port is reset
-R + 5   ``eg_tkeep``, ``eg_tlast`` and ``eg_tdest`` at 0x00ff, 0 and 0 until
-        the first egress beat
-======= ==================================================================
+============== ===========================================================
+Edges          State
+============== ===========================================================
+R              ``rst_n`` sampled low
+R to X + 5     a tick sampled on ``sym_tick`` has no effect
+R + 3 to X + 6 ``in_tready`` and ``eg_tvalid`` low
+R + 4 to X + 5 every other flop in reset, so no transfer completes at an
+               edge at which the logic behind a port is reset
+R + 5          ``eg_tkeep``, ``eg_tlast`` and ``eg_tdest`` at 0x00ff, 0 and 0
+               until the first egress beat
+X + 7          ``in_tready`` can be high
+============== ===========================================================
 
-``sym_tick`` is ignored while reset is asserted. A reset of this block alone
-clears the bitmaps, FIFOs, counters, sequence IDs, the symbol window and every
-register except the beam map. The sections held for the coming symbols and
-every message in flight are lost, and the sequence IDs restart at 0. The
-global and RU configuration return to their reset values, in which every RU is
-disabled (``window_length`` 0). The beam map keeps its contents but must be
-written after every reset, and until the first tick after the reset every
-C-plane message is dropped and counts ``window``.
+A reset of this block alone clears the bitmaps, FIFOs, counters, sequence
+IDs, the symbol window and every register except the beam map. The sections
+held for the coming symbols and every message in flight are lost, and the
+sequence IDs restart at 0. The global and RU configuration return to their
+reset values, in which every RU is disabled (``window_length`` 0). The beam
+map keeps its contents but must be written after every reset, and until the
+first tick after the reset every C-plane message that passes the sectionType
+and ecpriRtcid checks is dropped and counts ``window``.
 
 Two rules reach the neighbours:
 

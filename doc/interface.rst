@@ -112,11 +112,11 @@ that applies decides:
 #. The symbol window (below) decides whether the message is admitted, waits,
    or is dropped and counts ``window``.
 
-A section with ef = 1 ends the message: it and every later section of the
-message are dropped, and the message counts ``format`` once. Sections before it
-are kept. In the frozen design numPrbc = 0 is an empty section, which is
-accepted and writes nothing. The ECO design expands it instead (numPrbc = 0
-after the ECO).
+A section with ef = 1 ends an admitted message: it and every later section of
+the message are dropped, and the message counts ``format`` once. Sections
+before it are kept. A message dropped by a header rule counts that rule alone.
+In the frozen design numPrbc = 0 is an empty section, which is accepted and
+writes nothing. The ECO design expands it instead (numPrbc = 0 after the ECO).
 
 Remote memory access messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +162,9 @@ beat.
 
 Requests are carried out in ingress order with respect to each other and to
 the sections around them. A response leaves in the order of its request among
-responses, and in any order relative to C-plane messages.
+responses, and in any order relative to C-plane messages. With ``eg_tready``
+high, a response leaves within 20 edges after the last beat of its request is
+accepted, when nothing waits ahead of it at ingress.
 
 Registers
 ---------
@@ -194,7 +196,7 @@ Field         Bits    Reset   Meaning
 du_eaxc_0     127:112 0x0000  DU eAxC ID of layer 0
 du_eaxc_1     111:96  0x0001  DU eAxC ID of layer 1
 carrier_prbs  89:80   273     PRBs of the carrier
-slots         68:64   1       slots per subframe
+slots         68:64   1       slots per subframe, 1 to 31, and 0 acts as 1
 ============= ======= ======= ================================================
 
 RU configuration (0x010 + r):
@@ -283,17 +285,21 @@ The block keeps two table parities, even and odd, each holding the sections
 of one symbol. A parity is free, open for a symbol (sections may be written)
 or closed for a symbol (its messages are being sent).
 
-Before the first tick after reset every C-plane message is dropped and counts
-``window``. A tick for symbol T sets next1 = succ(T) and next2 =
-succ(next1). succ steps startSymbolId from 0 to 13, then slotId from 0 to
-``slots`` - 1, then subframeId from 0 to 9, each wrapping to 0 and carrying into
-the next.
+Before the first tick after reset every C-plane message that passes the
+sectionType and ecpriRtcid checks is dropped and counts ``window``. A tick for
+symbol T sets next1 = succ(T) and next2 = succ(next1). succ steps
+startSymbolId from 0 to 13, then slotId from 0 to ``slots`` - 1, then
+subframeId from 0 to 9, each wrapping to 0 and carrying into the next.
 
 Admission
 ~~~~~~~~~
 
 A C-plane message for symbol S is decided when its header reaches the front of
-the parser. With P the parity of S:
+the parser. A tick sampled at or before edge H + 2, where H is the edge at
+which the header beat is accepted, is applied before the message is decided,
+and a tick sampled at or after the edge at which its first section beat is
+accepted is applied after it. Between them the order is free. With P the
+parity of S:
 
 * S is neither next1 nor next2: dropped, ``window``.
 * P is closed: the message waits at ingress and is decided again later. A
@@ -310,8 +316,8 @@ them.
 Ticks
 ~~~~~
 
-``sym_tick`` is ignored while reset is asserted. A tick for symbol T, with P
-the parity of T:
+A tick sampled at any edge from R through X + 5 of a reset (Reset) has no
+effect. A tick for symbol T, with P the parity of T:
 
 #. advances the window as above;
 #. if P is open for T, closes it, and every RU's builder then sends the
@@ -323,9 +329,11 @@ the parity of T:
    closed parity is never cleared.
 
 A closed parity becomes free when every builder has read its last section
-from the table, a few cycles before the last beat leaves the port. A tick of
-that parity near the end of its messages may therefore count ``overrun`` or
-find it free.
+from the table. It then has at most seven beats of each RU's messages still to
+leave the port, however long ``eg_tready`` is low. A tick of that parity near
+the end of its messages may therefore count ``overrun`` or find it free. A
+closed parity that holds no section becomes free once every builder has
+finished the symbol that it was sending.
 
 A section is sent with the message of a tick when its table write precedes the
 tick, and is otherwise refused and counted as ``late``. Measured at the ports,
@@ -399,14 +407,16 @@ Reset
 -----
 
 ``rst_n`` is the block's only reset, and the block has one clock domain. Its
-assertion and release are both synchronized. With ``rst_n`` first sampled low
+assertion and release are both synchronized. A pulse of ``rst_n`` that is
+sampled low at a single edge is a whole reset. With ``rst_n`` first sampled low
 at edge R, ``in_tready`` and ``eg_tvalid`` are low from edge R + 3, and the
 rest of the logic is reset at edge R + 4 and after, so no transfer completes at
-an edge at which the logic behind a port is reset. Reset clears the bitmaps,
-FIFOs, counters, sequence IDs, the symbol window and every register except the
-beam map. ``in_tready`` and ``eg_tvalid`` stay low while reset is asserted,
-and ``eg_tkeep``, ``eg_tlast`` and ``eg_tdest`` are 0x00ff, 0 and 0 from edge
-R + 5 until the first egress beat.
+an edge at which the logic behind a port is reset. With ``rst_n`` first sampled
+high again at edge X, the logic is reset through edge X + 5, ``in_tready`` and
+``eg_tvalid`` are low through edge X + 6, and ``in_tready`` can be high from
+edge X + 7. Reset clears the bitmaps, FIFOs, counters, sequence IDs, the symbol
+window and every register except the beam map. ``eg_tkeep``, ``eg_tlast`` and
+``eg_tdest`` are 0x00ff, 0 and 0 from edge R + 5 until the first egress beat.
 
 The first ingress message after a reset is discarded through its
 ``in_tlast`` beat and counts ``resync``, since the MAC may be in the middle of

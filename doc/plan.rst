@@ -183,12 +183,19 @@ one cycle ahead from the look-ahead valid of the stage that feeds the domain.
 ``scan_en`` drives the test enable of every gate.
 
 ``rst_n`` is synchronized on both edges by a two-flop synchronizer, followed
-by two registers. The first, ``reset_early``, closes ``in_tready`` and
-``eg_tvalid``. The second, one edge later, is the synchronous reset of every
-other flop, because ASAP7 scan flops have no asynchronous reset. Every clock
-gate enable is forced on while reset is asserted and for one cycle after, so
-that gated flops see the reset edge. The beam map SRAM is not cleared by
-reset.
+by two registers. The first closes ``in_tready`` and ``eg_tvalid`` one edge
+before the logic enters reset. The second, one edge later, is the synchronous
+reset of every other flop (``reset``), because ASAP7 scan flops have no
+asynchronous reset. A two-flop shift register behind the first holds
+``reset`` for two edges after the first register falls, so even a pulse
+sampled low at one edge gives three reset edges. Three are needed because the
+egress node's select and beat have no reset and take zeros from the stages
+ahead of them only at the second and third. The ports are closed by
+``reset_early``, the OR of the first register and ``reset``, so they open
+only after the logic behind them has left reset (Interface, Reset). Every
+clock gate enable is forced on while reset is asserted and for one cycle
+after, so that gated flops see every reset edge. The beam map SRAM is not
+cleared by reset.
 
 Clock tree
 ~~~~~~~~~~

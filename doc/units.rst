@@ -108,7 +108,10 @@ Clock domains
 ``cps_clock_control`` holds one enable flop and one ``cps_clock_gate`` for
 each gated domain, all beside the clock root. A unit that owns a domain drives
 its ``clock_request`` in the cycle before the edge it needs; the enable flop
-registers it, and its output drives the gate with no logic between. While
+registers it, and its output drives the gate with no logic between. The beam
+map requests the edge of a section's row read from the section beat in the
+input register, and for a high section also from the parser's next slot
+(``section_high_next``), since the low slot of its beat may be empty. While
 reset is asserted, and for one cycle after, every enable is forced on.
 ``scan_en`` drives the test enable of every gate.
 
