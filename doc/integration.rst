@@ -400,7 +400,7 @@ Two rules reach the neighbours:
 Scan
 ----
 
-Every flop except the four of the reset synchronizer is an ``SDFH`` scan flop
+Every flop except the seven of the reset synchronizer is an ``SDFH`` scan flop
 on one of eight chains. The 88 spare flops, one in each spare cell group,
 are on no chain either. Chain *c* runs from
 ``scan_in[c]`` to ``scan_out[c]`` through the flops of the *c*-th strip of the

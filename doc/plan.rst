@@ -182,20 +182,22 @@ time for logic. Each enable is the output of a flop beside its gate, computed
 one cycle ahead from the look-ahead valid of the stage that feeds the domain.
 ``scan_en`` drives the test enable of every gate.
 
-``rst_n`` is synchronized on both edges by a two-flop synchronizer, followed
-by two registers. The first closes ``in_tready`` and ``eg_tvalid`` one edge
-before the logic enters reset. The second, one edge later, is the synchronous
-reset of every other flop (``reset``), because ASAP7 scan flops have no
-asynchronous reset. A two-flop shift register behind the first holds
-``reset`` for two edges after the first register falls, so even a pulse
-sampled low at one edge gives three reset edges. Three are needed because the
-egress node's select and beat have no reset and take zeros from the stages
-ahead of them only at the second and third. The ports are closed by
-``reset_early``, the OR of the first register and ``reset``, so they open
-only after the logic behind them has left reset (Interface, Reset). Every
-clock gate enable is forced on while reset is asserted and for one cycle
-after, so that gated flops see every reset edge. The beam map SRAM is not
-cleared by reset.
+``rst_n`` is synchronized on both edges by a two-flop synchronizer. Behind
+it, the first register asserts one edge before the logic enters reset, and the
+second, one edge later, is the synchronous reset of every other flop
+(``reset``), because ASAP7 scan flops have no asynchronous reset. A two-flop
+shift register behind the first holds ``reset`` for two edges after the first
+register falls, so even a pulse sampled low at one edge gives three reset
+edges. Three are needed because the egress node's select and beat have no
+reset and take zeros from the stages ahead of them only at the second and
+third. ``in_tready`` and ``eg_tvalid`` are closed by ``reset_early``, a
+register of its own that equals the OR of the first register and ``reset``,
+so the ports close one edge before the logic enters reset and open only after
+it has left reset (Interface, Reset). No logic stands between that register
+and the port gates, because the east port budget leaves none. Every clock
+gate enable is forced on while reset is asserted and for one cycle after, so
+that gated flops see every reset edge. The beam map SRAM is not cleared by
+reset.
 
 Clock tree
 ~~~~~~~~~~
@@ -375,7 +377,7 @@ cover that offset.
 Scan
 ----
 
-Every flop but the four of the reset synchronizer is replaced by an ``SDFH``
+Every flop but the seven of the reset synchronizer is replaced by an ``SDFH``
 scan flop and stitched into one of eight chains, balanced within 5%, by
 placement. Chain i takes the i-th strip of the die from the west, and inside
 it the flops of one clock branch after another. A hop between two branches
