@@ -75,28 +75,28 @@ Signal                Type                         Meaning
 
 Configuration, from ``cps_config``, static between writes:
 
-===================== ============================ ===========================================
-Signal                Type                         Meaning
-===================== ============================ ===========================================
-``carrier_prbs``      [9:0]                        carrier size
-``slots_per_subframe``[4:0]                        slots per subframe
-``windows``           window_t [LANES]             current windows, length capped at 128
-``ru_eaxc``           [LANES][2][15:0]             eAxC ID of each RU and layer
-===================== ============================ ===========================================
+======================= ============================ ===========================================
+Signal                  Type                         Meaning
+======================= ============================ ===========================================
+``carrier_prbs``        [9:0]                        carrier size
+``slots_per_subframe``  [4:0]                        slots per subframe
+``windows``             window_t [LANES]             current windows, length capped at 128
+``ru_eaxc``             [LANES][2][15:0]             eAxC ID of each RU and layer
+======================= ============================ ===========================================
 
 Counter events, one-cycle pulses into ``cps_config``, which captures them on
 the free clock and counts them one cycle later:
 
-===================== ============== ===========================================
-Signal                Width          Source
-===================== ============== ===========================================
-``event_lost``        1              timer, a parity cleared at a tick
-``event_overrun``     1              timer, a tick found its parity closed
-``event_late``        LANES          lane, a write refused
-``event_replaced``    LANES          lane, an entry overwritten
-``event_section_sent`` LANES         builder, a section sent
-``event_message_sent`` LANES         builder, a message started
-===================== ============== ===========================================
+====================== ============== ===========================================
+Signal                 Width          Source
+====================== ============== ===========================================
+``event_lost``         1              timer, a parity cleared at a tick
+``event_overrun``      1              timer, a tick found its parity closed
+``event_late``         LANES          lane, a write refused
+``event_replaced``     LANES          lane, an entry overwritten
+``event_section_sent`` LANES          builder, a section sent
+``event_message_sent`` LANES          builder, a message started
+====================== ============== ===========================================
 
 Configuration responses, from ``cps_config`` to ``cps_egress``, an
 AXI4-Stream without tdest: ``response_valid``, ``response_ready``,

@@ -55,9 +55,10 @@ r6    c2f89d0,    routed repair,   +13.5    0.0          -1.0      0          0 
       checkout    release bars                                                      cells, 1,634 hold
                                                                                     buffers
 m1    before      routing,         -104.9   n/a          n/a       n/a        n/a   metal ECO: 66
-      44c73fe,    stopped          on the                                           spare gates; the
-      on 1.1's                     placement                                        estimate found by
-      ECO design                   estimate                                         the review
+      44c73fe,    stopped                                                           spare gates; WNS
+      on 1.1's                                                                      on the placement
+      ECO design                                                                    estimate, found
+                                                                                    by the review
 m2    44c73fe,    sign-off, only   +17.2    0.0          +4.7      0          0     metal ECO: 72
       fb5a2b6     the record row                                                    spare gates, 1
                   failed                                                            spare buffer, 0
