@@ -31,7 +31,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=reset",
+      "+test=reset,reset_pulse",
       "+test=config",
       "+test=random +seed=1",
       "+test=random +seed=2",
@@ -39,7 +39,7 @@
       "+test=busy_tick",
       "+test=window_write",
       "+test=skipped_tick",
-      "+test=rewrite",
+      "+test=rewrite,high_section",
       "+test=drops"
     ]
   },

@@ -31,14 +31,14 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=reset",
+      "+test=reset,reset_pulse",
       "+test=config",
       "+test=random +seed=1",
       "+test=admission",
       "+test=busy_tick",
       "+test=window_write",
       "+test=skipped_tick",
-      "+test=rewrite",
+      "+test=rewrite,high_section",
       "+test=drops",
       "+test=full_carrier"
     ]

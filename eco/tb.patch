@@ -8,7 +8,7 @@
    localparam int MAX_LANES = 8;
 --- a/tb/cps_tb.sv
 +++ b/tb/cps_tb.sv
-@@ -1270,7 +1270,8 @@
+@@ -1312,7 +1312,8 @@
      expect_global(COUNT_TYPE, 5);
      expect_global(COUNT_RESYNC, 1);
  
@@ -18,7 +18,7 @@
      sections = '{make_section(1, 0, 40, 0), make_section(2, 100, 100, 1),
                   make_section(3, 50, 2, 2), make_section(4, 50, 0, 3),
                   make_section(5, 60, 0, 1), make_section(6, 120, 9, 2, 1'b1),
-@@ -1285,9 +1286,10 @@
+@@ -1327,9 +1328,10 @@
      send_tick(symbol_after(base, 1));
      wait_quiet();
      expect_global(COUNT_FORMAT, 4);
@@ -32,7 +32,7 @@
  
      // late: the tick right behind the beat, then a message for the ticked symbol
      sections = '{make_section(14, 40, 30, 0), make_section(15, 90, 20, 1)};
-@@ -1472,6 +1474,268 @@
+@@ -1757,6 +1759,268 @@
      end
    endtask
  
@@ -301,11 +301,11 @@
    // random traffic
  
    function automatic logic [15:0] random_symbol();
-@@ -1720,6 +1984,7 @@
-       "skipped_tick": test_skipped_tick();
-       "rewrite": test_rewrite();
-       "drops": test_drops();
-+      "full_carrier": test_full_carrier();
-       default: model.fail($sformatf("unknown test %s", test_name));
-     endcase
-     wait_quiet();
+@@ -2027,6 +2291,7 @@
+         "drops": test_drops();
+         "reset_pulse": test_reset_pulse();
+         "high_section": test_high_section();
++        "full_carrier": test_full_carrier();
+         default: model.fail($sformatf("unknown test %s", name));
+       endcase
+       wait_quiet();

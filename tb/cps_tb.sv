@@ -49,12 +49,22 @@ module cps_tb;
   int seed = 1;
   int cycle = 0;
   int cycle_limit = 20000;
+  int cycle_start = 0;
   bit verbose = 1'b0;
 
-  // monitor state
+  typedef string string_queue[$];
+
+  // monitor state. A reset runs from edge R, the first to sample rst_n low, through X + 6,
+  // where X is the first edge to sample it high again
   bit model_live = 1'b0;
   bit reset_active = 1'b0;
   int reset_edge = -100;
+  int release_edge = -100;
+  bit ports_closed = 1'b0;
+  bit ticks_ignored = 1'b0;
+  bit idle_fields = 1'b0;
+  bit reopen_pending = 1'b0;
+  int reopen_edge = -100;
   bit egress_stalled = 1'b0;
   logic [127:0] stalled_data = '0;
   logic [15:0] stalled_keep = '0;
@@ -100,26 +110,49 @@ module cps_tb;
 
   // port monitor and scoreboard feed
   always @(posedge clk) begin
+    model.edge_now = cycle;
     if (rst_n !== 1'b1) begin
       if (!reset_active) begin
         reset_active = 1'b1;
         reset_edge = cycle;
+        reopen_pending = 1'b1;
       end
-      if (cycle >= reset_edge + 3 && (in_tready !== 1'b0 || eg_tvalid !== 1'b0)) begin
-        model.fail($sformatf("in_tready %b, eg_tvalid %b at edge R+%0d of a reset", in_tready,
-                             eg_tvalid, cycle - reset_edge));
-      end
-      if (cycle == reset_edge + 4) begin
-        model.reset(cycle);
-        model_live = 1'b1;
-      end
-    end else begin
+      release_edge = -1;
+    end else if (reset_active && release_edge < 0) begin
+      release_edge = cycle;
+    end
+    ports_closed = reset_active && cycle >= reset_edge + 3;
+    ticks_ignored = reset_active && (release_edge < 0 || cycle <= release_edge + 5);
+    if (ports_closed && (in_tready !== 1'b0 || eg_tvalid !== 1'b0)) begin
+      model.fail($sformatf("in_tready %b, eg_tvalid %b at edge %s of a reset", in_tready,
+                           eg_tvalid, reset_position()));
+    end
+    if (reset_active && cycle == reset_edge + 4) begin
+      model.reset(cycle);
+      model_live = 1'b1;
+    end
+
+    // egress control fields at their idle values until the first beat
+    if (reset_active && cycle == reset_edge + 5) begin
+      idle_fields = 1'b1;
+    end
+    if (eg_tvalid === 1'b1) begin
+      idle_fields = 1'b0;
+    end
+    if (idle_fields && (eg_tkeep !== 16'h00ff || eg_tlast !== 1'b0 || eg_tdest !== 4'd0)) begin
+      model.fail($sformatf("eg_tkeep %h, eg_tlast %b, eg_tdest %0d with eg_tvalid low at edge %s of a reset",
+                           eg_tkeep, eg_tlast, eg_tdest, reset_position()));
+      idle_fields = 1'b0;
+    end
+    if (reset_active && release_edge >= 0 && cycle >= release_edge + 6) begin
       reset_active = 1'b0;
     end
 
-    if (model_live && !(reset_active && cycle >= reset_edge + 3)) begin
+    // a transfer in a reset is failed above and still fed to the model, so that checking
+    // can go on past it
+    if (model_live) begin
       model.advance(cycle);
-      if (sym_tick && !reset_active) begin
+      if (sym_tick && !ticks_ignored) begin
         if (verbose) begin
           $display("%0d tick %s", cycle, symbol_text(sym_num));
         end
@@ -129,6 +162,10 @@ module cps_tb;
       end
       if (in_tvalid && in_tready) begin
         ingress_beats++;
+        if (reopen_pending && cycle >= reset_edge + 3) begin
+          reopen_edge = cycle;
+          reopen_pending = 1'b0;
+        end
         if (verbose) begin
           $display("%0d in  %h %h %b", cycle, in_tdata, in_tkeep, in_tlast);
         end
@@ -137,9 +174,9 @@ module cps_tb;
       if (eg_tvalid && watch_valid_edge < 0 && cycle > watch_tick_edge) begin
         watch_valid_edge = cycle;
       end
-      if (egress_stalled && (eg_tvalid !== 1'b1 || eg_tdata !== stalled_data ||
-                             eg_tkeep !== stalled_keep || eg_tlast !== stalled_last ||
-                             eg_tdest !== stalled_dest)) begin
+      if (egress_stalled && !ports_closed && (eg_tvalid !== 1'b1 || eg_tdata !== stalled_data ||
+                                              eg_tkeep !== stalled_keep || eg_tlast !== stalled_last ||
+                                              eg_tdest !== stalled_dest)) begin
         model.fail("egress beat changed or withdrawn while eg_tready was low");
       end
       if (eg_tvalid && eg_tready) begin
@@ -150,15 +187,20 @@ module cps_tb;
         end
         model.egress_beat(cycle, eg_tdata, eg_tkeep, eg_tlast, eg_tdest);
       end
-      egress_stalled = eg_tvalid && !eg_tready;
-      stalled_data = eg_tdata;
-      stalled_keep = eg_tkeep;
-      stalled_last = eg_tlast;
-      stalled_dest = eg_tdest;
-    end else begin
-      egress_stalled = 1'b0;
     end
+    egress_stalled = model_live && eg_tvalid && !eg_tready;
+    stalled_data = eg_tdata;
+    stalled_keep = eg_tkeep;
+    stalled_last = eg_tlast;
+    stalled_dest = eg_tdest;
   end
+
+  function automatic string reset_position();
+    if (release_edge < 0 || cycle < release_edge) begin
+      return $sformatf("R+%0d", cycle - reset_edge);
+    end
+    return $sformatf("R+%0d (X+%0d)", cycle - reset_edge, cycle - release_edge);
+  endfunction
 
   // ports
 
@@ -1472,6 +1514,249 @@ module cps_tb;
     end
   endtask
 
+  // rst_n pulses in mid-traffic, with a read offered at ingress and eg_tready high at
+  // every edge. A tick is held from R through X + 5, which the block ignores, or given at
+  // X + 6, which opens the window
+  task automatic test_reset_pulse();
+    int widths[6] = '{2, 2, 1, 1, 5, 5};
+    logic [15:0] base;
+    logic [15:0] ignored;
+    logic [15:0] opening;
+    bit late_tick;
+    bit stop_reads;
+    int egress_start;
+    int missing[$];
+    cycle_limit = 20000;
+    setup_reset();
+    write_beams(0, 4);
+    ignored = make_symbol(8, 0, 7);
+    opening = make_symbol(7, 0, 4);
+    foreach (widths[pulse]) begin
+      late_tick = pulse % 2;
+      write_global(273, 2);
+      for (int r = 0; r < model.lanes; r++) begin
+        write_window(r, 0, 128);
+      end
+      wait_responses();
+      base = make_symbol(pulse, 0, 2);
+      send_tick(base);
+      wait_cycles(4);
+      send_prbs(symbol_after(base, 1), 0, 0, 100);
+      wait_cycles(12);
+      send_tick(symbol_after(base, 1));
+      egress_start = egress_beats;
+      stop_reads = 1'b0;
+      missing.delete();
+      fork
+        while (!stop_reads) begin
+          rma_read(48'h001);
+        end
+        while (!stop_reads) begin
+          @(posedge clk);
+          if (in_tvalid !== 1'b1 || eg_tready !== 1'b1) begin
+            missing.push_back(cycle);
+          end
+        end
+        begin
+          while (egress_beats < egress_start + 100) begin
+            wait_cycles(1);
+          end
+          sym_tick = !late_tick;
+          sym_num = ignored;
+          assert_reset(0.3);
+          if (model.last_egress_edge != reset_edge) begin
+            model.fail($sformatf("bench fault: no egress beat at the reset edge %0d", reset_edge));
+          end
+          repeat (widths[pulse] - 1) begin
+            wait_cycles(1);
+          end
+          release_reset();
+          wait_cycles(5);
+          sym_tick = 1'b0;
+          if (late_tick) begin
+            send_tick(opening);
+          end
+          wait_cycles(4);
+          stop_reads = 1'b1;
+        end
+      join
+      foreach (missing[i]) begin
+        if (missing[i] >= reset_edge && missing[i] <= release_edge + 7) begin
+          model.fail($sformatf("bench fault: no beat offered at edge %0d of the reset", missing[i]));
+        end
+      end
+      if (release_edge != reset_edge + widths[pulse]) begin
+        model.fail($sformatf("bench fault: rst_n sampled low at %0d edges, wanted %0d",
+                             release_edge - reset_edge, widths[pulse]));
+      end
+      if (reopen_edge != release_edge + 7) begin
+        model.fail($sformatf("first ingress transfer after a reset of %0d edges at edge X+%0d, expected X+7",
+                             widths[pulse], reopen_edge - release_edge));
+      end
+      wait_responses();
+
+      // the window is open only after the tick at X + 6
+      write_global(273, 2);
+      for (int r = 0; r < model.lanes; r++) begin
+        write_window(r, 0, 128);
+      end
+      wait_responses();
+      if (late_tick) begin
+        send_prbs(symbol_after(opening, 1), 1, 20, 10);
+        wait_cycles(12);
+        send_tick(symbol_after(opening, 1));
+      end else begin
+        send_prbs(symbol_after(ignored, 1), 1, 20, 10);
+      end
+      check_counters();
+      expect_global(COUNT_RESYNC, 1);
+      expect_global(COUNT_WINDOW, late_tick ? 0 : 1);
+      for (int r = 0; r < model.lanes; r++) begin
+        expect_ru(r, COUNT_SECTIONS_SENT, late_tick ? 10 : 0);
+      end
+    end
+  endtask
+
+  // a model table entry by hand: index and count in the RU's window, beam ID from the row
+  function automatic void expect_entry(int ru, logic [15:0] symbol, int layer, int index, int count,
+                                       logic [127:0] row);
+    logic [63:0] word;
+    logic [14:0] beam;
+    word = model.table_word[ru][symbol[0]][layer][index];
+    beam = row[126-16*ru -: 15];
+    if (!model.table_valid[ru][symbol[0]][layer][index] || word[49:40] != 10'(index) ||
+        word[39:32] != 8'(count) || word[14:0] != beam) begin
+      model.fail($sformatf("bench fault: RU %0d layer %0d %s entry %0d is %s, by hand num %0d beam 0x%0h",
+                           ru, layer, symbol_text(symbol), index,
+                           model.table_valid[ru][symbol[0]][layer][index] ? section_text(word) : "empty",
+                           count, beam));
+    end
+  endfunction
+
+  function automatic logic [127:0] section_beat(logic [63:0] low, logic [63:0] high);
+    return set_section(set_section('0, 0, low), 1, high);
+  endfunction
+
+  // a c-plane message sent as is, without the varied fields of send_message
+  task automatic send_section_beats(logic [15:0] symbol, int layer, logic [127:0] beats[$],
+                                    logic [15:0] keeps[$]);
+    send_beat(cplane_header(model.du_eaxc[layer], symbol, 8'h90, 8'h00, 8'h00, 2 * beats.size()),
+              16'hffff, 1'b0);
+    foreach (beats[i]) begin
+      send_beat(beats[i], keeps[i], i == beats.size() - 1);
+    end
+  endtask
+
+  // sections alone in the high half of a beat, whose beam row is read in the cycle after
+  // the empty low half. Each empty low half holds a section that must not be taken
+  task automatic test_high_section();
+    logic [15:0] symbol;
+    logic [127:0] rows[BEAM_ROWS];
+    logic [127:0] beats[$];
+    logic [15:0] keeps[$];
+    logic [63:0] high[$];
+    logic [63:0] decoy;
+    cycle_limit = 8000;
+    setup_reset();
+    write_global(273, 1);
+    write_window(2, 80, 90);
+    for (int b = 0; b < BEAM_ROWS; b++) begin
+      rows[b] = beam_word('1);
+      rma_write(48'h100 + 48'(b), rows[b]);
+    end
+    wait_responses();
+
+    // right after the header, for RU 2 alone
+    symbol = make_symbol(0, 0, 0);
+    send_tick(symbol);
+    wait_cycles(4);
+    symbol = symbol_after(symbol, 1);
+    send_section_beats(symbol, 0, '{section_beat('0, make_section(4, 130, 5, 4))}, '{16'hff00});
+    wait_cycles(10);
+    expect_entry(2, symbol, 0, 50, 5, rows[4]);
+    tick_at(last_accept_edge + 150, symbol);
+    wait_egress_done(300);
+    wait_quiet();
+
+    // every RU from here on
+    for (int r = 0; r < model.lanes; r++) begin
+      write_window(r, 10 * r, 128);
+    end
+    wait_responses();
+    decoy = make_section(90, 0, 20, 90);
+
+    // right after the header
+    symbol = symbol_after(symbol, 1);
+    high = '{make_section(10, 120, 6, 10)};
+    send_section_beats(symbol, 0, '{section_beat(decoy, high[0])}, '{16'hff00});
+    wait_cycles(10);
+    for (int r = 0; r < model.lanes; r++) begin
+      expect_entry(r, symbol, 0, 120 - 10 * r, 6, rows[10]);
+    end
+    tick_at(last_accept_edge + 20, symbol);
+    wait_egress_done(300);
+    wait_quiet();
+
+    // after a beat with tkeep 0x0000, behind a full beat and behind the header
+    symbol = symbol_after(symbol, 1);
+    high = '{make_section(13, 110, 3, 13), make_section(14, 114, 2, 14)};
+    beats = '{section_beat(make_section(11, 100, 2, 11), make_section(12, 104, 2, 12)),
+              section_beat(decoy, decoy), section_beat(decoy, high[0])};
+    keeps = '{16'hffff, 16'h0000, 16'hff00};
+    send_section_beats(symbol, 0, beats, keeps);
+    send_section_beats(symbol, 1, '{section_beat(decoy, decoy), section_beat(decoy, high[1])},
+                       '{16'h0000, 16'hff00});
+    wait_cycles(10);
+    for (int r = 0; r < model.lanes; r++) begin
+      expect_entry(r, symbol, 0, 110 - 10 * r, 3, rows[13]);
+      expect_entry(r, symbol, 1, 114 - 10 * r, 2, rows[14]);
+    end
+    tick_at(last_accept_edge + 20, symbol);
+    wait_egress_done(300);
+    wait_quiet();
+
+    // after pauses of 3 and 8 cycles behind a full beat, one message each
+    symbol = symbol_after(symbol, 1);
+    high = '{make_section(17, 108, 1, 17), make_section(19, 108, 1, 19)};
+    beat_gaps = '{0, 0, 3};
+    send_section_beats(symbol, 0, '{section_beat(make_section(15, 100, 2, 15), make_section(16, 104, 2, 16)),
+                                    section_beat(decoy, high[0])}, '{16'hffff, 16'hff00});
+    beat_gaps = '{0, 0, 8};
+    send_section_beats(symbol, 1, '{section_beat(make_section(20, 100, 2, 20), make_section(21, 104, 2, 21)),
+                                    section_beat(decoy, high[1])}, '{16'hffff, 16'hff00});
+    wait_cycles(10);
+    for (int r = 0; r < model.lanes; r++) begin
+      expect_entry(r, symbol, 0, 108 - 10 * r, 1, rows[17]);
+      expect_entry(r, symbol, 1, 108 - 10 * r, 1, rows[19]);
+    end
+    tick_at(last_accept_edge + 20, symbol);
+    wait_egress_done(300);
+    wait_quiet();
+
+    // after a pause of 2 cycles, straight behind a full beat and behind another high section
+    symbol = symbol_after(symbol, 1);
+    high = '{make_section(18, 108, 1, 18), make_section(22, 118, 1, 22), make_section(27, 120, 1, 27)};
+    beats = '{section_beat(make_section(23, 100, 2, 23), make_section(24, 104, 2, 24)),
+              section_beat(decoy, high[0]),
+              section_beat(make_section(25, 112, 1, 25), make_section(26, 114, 1, 26)),
+              section_beat(decoy, high[1]), section_beat(decoy, high[2])};
+    keeps = '{16'hffff, 16'hff00, 16'hffff, 16'hff00, 16'hff00};
+    beat_gaps = '{0, 0, 2, 0, 0, 0};
+    send_section_beats(symbol, 0, beats, keeps);
+    wait_cycles(10);
+    foreach (high[i]) begin
+      for (int r = 0; r < model.lanes; r++) begin
+        expect_entry(r, symbol, 0, high[i][49:40] - 10 * r, 1, rows[high[i][7:0]]);
+      end
+    end
+    tick_at(last_accept_edge + 20, symbol);
+    wait_egress_done(300);
+    check_counters();
+    for (int r = 0; r < model.lanes; r++) begin
+      expect_ru(r, COUNT_SECTIONS_SENT, ((r == 2) ? 1 : 0) + 1 + 4 + 6 + 7);
+    end
+  endtask
+
   // random traffic
 
   function automatic logic [15:0] random_symbol();
@@ -1690,7 +1975,7 @@ module cps_tb;
 
   initial begin
     wait_cycles(1);
-    while (cycle < cycle_limit) begin
+    while (cycle - cycle_start < cycle_limit) begin
       wait_cycles(1);
     end
     model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name,
@@ -1698,7 +1983,21 @@ module cps_tb;
     finish_run();
   end
 
+  function automatic string_queue split_names(string list);
+    string_queue names;
+    int first = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    return names;
+  endfunction
+
   initial begin
+    string_queue names;
+    string name;
     model = new();
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -1708,21 +2007,30 @@ module cps_tb;
     model.period_ns = period_ns;
     hold_ns = period_ns / 5.0;
     void'($urandom(seed));
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "reset": test_reset();
-      "config": test_config();
-      "random": test_random();
-      "admission": test_admission();
-      "busy_tick": test_busy_tick();
-      "window_write": test_window_write();
-      "skipped_tick": test_skipped_tick();
-      "rewrite": test_rewrite();
-      "drops": test_drops();
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_quiet();
+
+    // a run may name several tests, one after the other, each from its own reset
+    names = split_names(test_name);
+    foreach (names[index]) begin
+      name = names[index];
+      cycle_start = cycle;
+      case (name)
+        "workload": test_workload();
+        "idle": test_idle();
+        "reset": test_reset();
+        "config": test_config();
+        "random": test_random();
+        "admission": test_admission();
+        "busy_tick": test_busy_tick();
+        "window_write": test_window_write();
+        "skipped_tick": test_skipped_tick();
+        "rewrite": test_rewrite();
+        "drops": test_drops();
+        "reset_pulse": test_reset_pulse();
+        "high_section": test_high_section();
+        default: model.fail($sformatf("unknown test %s", name));
+      endcase
+      wait_quiet();
+    end
     finish_run();
   end
 

@@ -39,17 +39,7 @@
            parity_cleared[parity]) begin
 --- a/tb/cps_tb.sv
 +++ b/tb/cps_tb.sv
-@@ -49,6 +49,9 @@
-   int seed = 1;
-   int cycle = 0;
-   int cycle_limit = 20000;
-+  int cycle_start = 0;
-+
-+  typedef string string_queue[$];
-   bit verbose = 1'b0;
- 
-   // monitor state
-@@ -79,6 +82,12 @@
+@@ -89,6 +89,12 @@
    int rma_id = 0;
    int beams_used[$];
    int beat_gaps[$];
@@ -62,15 +52,15 @@
  
    always @(posedge clk) begin
      cycle <= cycle + 1;
-@@ -111,6 +120,7 @@
-       end
-       if (cycle == reset_edge + 4) begin
-         model.reset(cycle);
-+        egress_open = '{default: 1'b0};
-         model_live = 1'b1;
-       end
-     end else begin
-@@ -145,6 +155,11 @@
+@@ -129,6 +135,7 @@
+     end
+     if (reset_active && cycle == reset_edge + 4) begin
+       model.reset(cycle);
++      egress_open = '{default: 1'b0};
+       model_live = 1'b1;
+     end
+ 
+@@ -182,6 +189,11 @@
        if (eg_tvalid && eg_tready) begin
          egress_beats++;
          message_beats += (eg_tdest != CONFIG_DEST);
@@ -82,7 +72,7 @@
          if (verbose) begin
            $display("%0d eg%0d %h %h %b", cycle, eg_tdest, eg_tdata, eg_tkeep, eg_tlast);
          end
-@@ -198,15 +213,40 @@
+@@ -240,15 +252,40 @@
    endtask
  
    // fields that the block passes through unchanged: sectionId, rb, symInc, reMask,
@@ -125,7 +115,7 @@
      if (beat_byte(message.data[0], 1) == 8'h02) begin
        for (int i = 1; i < message.data.size(); i++) begin
          for (int half = 0; half < 2; half++) begin
-@@ -214,11 +254,35 @@
+@@ -256,11 +293,35 @@
                                          vary_section(beat_section(message.data[i], half)));
          end
        end
@@ -161,7 +151,7 @@
      end
    endtask
  
-@@ -1736,6 +1800,250 @@
+@@ -2021,6 +2082,250 @@
      check_counters();
    endtask
  
@@ -412,7 +402,7 @@
    // random traffic
  
    function automatic logic [15:0] random_symbol();
-@@ -1782,7 +2090,7 @@
+@@ -2067,7 +2372,7 @@
        sections.push_back(make_section($urandom_range(4095), $urandom_range(model.carrier_prbs + 8),
                                        number, beams_used[$urandom_range(beams_used.size() - 1)] +
                                        256 * $urandom_range(127),
@@ -421,7 +411,7 @@
                                        $urandom_range(15), $urandom_range(1), $urandom_range(1)));
      end
      send_message(cplane_message(eaxc, symbol, sections, 8'($urandom), 8'($urandom), 8'($urandom),
-@@ -1936,6 +2244,8 @@
+@@ -2221,6 +2526,8 @@
      $display("%s: %0d cycles, %0d beats in, %0d beats out, %0d messages, %0d sections, %0d responses checked",
               test_name, cycle, ingress_beats, egress_beats, model.messages_checked,
               model.sections_checked, model.responses_checked);
@@ -430,80 +420,11 @@
      if (model.errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1954,7 +2264,7 @@
- 
-   initial begin
-     wait_cycles(1);
--    while (cycle < cycle_limit) begin
-+    while (cycle - cycle_start < cycle_limit) begin
-       wait_cycles(1);
-     end
-     model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name,
-@@ -1962,7 +2272,21 @@
-     finish_run();
-   end
- 
-+  function automatic string_queue split_names(string list);
-+    string_queue names;
-+    int first = 0;
-+    for (int index = 0; index <= list.len(); index++) begin
-+      if (index == list.len() || list[index] == ",") begin
-+        names.push_back(list.substr(first, index - 1));
-+        first = index + 1;
-+      end
-+    end
-+    return names;
-+  endfunction
-+
-   initial begin
-+    string_queue names;
-+    string name;
-     model = new();
-     void'($value$plusargs("period_ns=%f", period_ns));
-     void'($value$plusargs("test=%s", test_name));
-@@ -1972,22 +2296,29 @@
-     model.period_ns = period_ns;
-     hold_ns = period_ns / 5.0;
-     void'($urandom(seed));
--    case (test_name)
--      "workload": test_workload();
--      "idle": test_idle();
--      "reset": test_reset();
--      "config": test_config();
--      "random": test_random();
--      "admission": test_admission();
--      "busy_tick": test_busy_tick();
--      "window_write": test_window_write();
--      "skipped_tick": test_skipped_tick();
--      "rewrite": test_rewrite();
--      "drops": test_drops();
--      "full_carrier": test_full_carrier();
--      default: model.fail($sformatf("unknown test %s", test_name));
--    endcase
--    wait_quiet();
-+    // a run may name several tests, one after the other, each from its own reset
-+    names = split_names(test_name);
-+    foreach (names[index]) begin
-+      name = names[index];
-+      cycle_start = cycle;
-+      case (name)
-+        "workload": test_workload();
-+        "idle": test_idle();
-+        "reset": test_reset();
-+        "config": test_config();
-+        "random": test_random();
-+        "admission": test_admission();
-+        "busy_tick": test_busy_tick();
-+        "window_write": test_window_write();
-+        "skipped_tick": test_skipped_tick();
-+        "rewrite": test_rewrite();
-+        "drops": test_drops();
-+        "full_carrier": test_full_carrier();
+@@ -2292,6 +2599,7 @@
+         "reset_pulse": test_reset_pulse();
+         "high_section": test_high_section();
+         "full_carrier": test_full_carrier();
 +        "mask_zero": test_mask_zero();
-+        default: model.fail($sformatf("unknown test %s", name));
-+      endcase
-+      wait_quiet();
-+    end
-     finish_run();
-   end
- 
+         default: model.fail($sformatf("unknown test %s", name));
+       endcase
+       wait_quiet();
