@@ -499,3 +499,87 @@ Bench runs are of the metal ECO design's bench
        runs with ``-k``, so a miss of the metal ECO design leaves the other
        two verdicts whole.
      - ``make signoff``
+
+Reset repair review
+-------------------
+
+Two faults of the frozen RTL were found by failing tests after release 1.1
+(T1, T2). Their repair and the rewritten reset rules were then reviewed from
+the requirements, the plan's clocking and reset section and the interface
+specification's Reset and Ticks sections (P1 to P4), and every clock domain's
+request was checked against each step of its unit by a simulation of two
+copies of the design, one with the ingress, beam map, lane and builder
+domains always clocked, that found no other gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A section beat with tkeep 0xff00 that follows a header, a beat with
+       tkeep 0x0000 or a pause of three cycles or more read its beam row with
+       the beam map clock stopped. The section took the row that the SRAM
+       read last, a wrong beamId or a disabled entry, and no counter showed
+       it.
+     - high
+     - The parser flags the read of a high section one cycle ahead
+       (``section_high_next``), and the beam map requests its clock from it.
+       ``cps_top`` checks on the free clock that every domain's steps fall at
+       edges its gate lets through.
+     - ``high_section``, in the run ``rewrite,high_section``
+   * - T2
+     - A pulse of ``rst_n`` sampled low at one edge reopened ``in_tready``
+       and ``eg_tvalid`` at edge R + 4, the first reset edge, so a beat was
+       taken on each port while the logic behind it was reset. After one or
+       two reset edges the egress node's select and beat, which have no
+       reset, still held a beat of the cut message, and ``eg_tkeep`` and
+       ``eg_tdest`` took it.
+     - high
+     - Reset is held for two edges after the synchronized pin is released,
+       so every pulse gives at least three reset edges, and the ports are
+       closed until the logic has left reset.
+     - ``reset_pulse``, in the run ``reset,reset_pulse``, and the bench's
+       port checks at every reset
+   * - P1
+     - A reset while a message leaves: its beats still complete at edges R
+       to R + 2, so a switch that discarded the partial message as soon as
+       it saw ``rst_n`` low took two headerless beats as the start of the
+       next message.
+     - high
+     - The interface specification and the integration notes give the edges
+       at which the switch must discard, R + 3 through X + 6, and say that
+       ``eg_tvalid`` may fall without a transfer with ``rst_n`` already high.
+     - None in this block's bench, which plays the switch by its own rule
+   * - P2
+     - The seven flops of the reset synchronizer are on no scan chain, so a
+       fault that holds the internal reset or the port closing inactive is
+       caught by no scan pattern.
+     - medium
+     - None in this change, which adds no feature. Release 1.1 kept its four
+       such flops off the chains in the same way. Taking the five flops
+       behind the two synchronizing stages onto the chains is left for a
+       later change.
+     - Not covered
+   * - P3
+     - The integration notes' reset table said every other flop is reset,
+       which reads as alternate flops, while ``eg_tdata`` and the other data
+       registers have no reset.
+     - low
+     - The row names every flop that has a reset, and the interface
+       specification says that ``eg_tdata`` has no defined value while
+       ``eg_tvalid`` is low.
+     - Reading
+   * - P4
+     - The bench never held ``rst_n`` low for fewer than six samples, and
+       checked the ports only while ``rst_n`` was low.
+     - low
+     - The bench checks both ports from R + 3 through X + 6 at every reset
+       and gives the model no tick sampled from R through X + 5. Pulses of
+       one, two and five edges run in mid-traffic. Back-to-back pulses with
+       one high sample between them are not run.
+     - ``reset_pulse``

@@ -370,8 +370,8 @@ Edges          State
 R              ``rst_n`` sampled low
 R to X + 5     a tick sampled on ``sym_tick`` has no effect
 R + 3 to X + 6 ``in_tready`` and ``eg_tvalid`` low
-R + 4 to X + 5 every other flop in reset, so no transfer completes at an
-               edge at which the logic behind a port is reset
+R + 4 to X + 5 every flop that has a reset in reset, so no transfer
+               completes at an edge at which the logic behind a port is reset
 R + 5          ``eg_tkeep``, ``eg_tlast`` and ``eg_tdest`` at 0x00ff, 0 and 0
                until the first egress beat
 X + 7          ``in_tready`` can be high
@@ -392,10 +392,11 @@ Two rules reach the neighbours:
   ``in_tlast`` beat and counts ``resync``, since the MAC may be in the middle
   of a message. A DU that resets the block sends a message that it can afford
   to lose first, such as a remote memory access read.
-* An egress message that a reset cuts short never gets ``eg_tlast``. The
-  RU-side switch must therefore discard a partial message of each
-  ``eg_tdest`` when this block's ``rst_n`` is asserted, so the top must give
-  the switch this block's reset.
+* An egress message that a reset cuts short never gets ``eg_tlast``, and
+  its beats can still complete at edges R to R + 2. The RU-side switch must
+  therefore discard the partial message of each ``eg_tdest`` at an edge from
+  R + 3 through X + 6, for example at X + 3, so the top must give the switch
+  this block's reset.
 
 Scan
 ----

@@ -422,9 +422,12 @@ The first ingress message after a reset is discarded through its
 ``in_tlast`` beat and counts ``resync``, since the MAC may be in the middle of
 a message. A DU that resets the block sends a message that it can afford to
 lose first, such as a remote memory access read. An egress message that a
-reset cuts short never gets ``eg_tlast``. The RU-side switch must therefore
-discard a partial message of each ``eg_tdest`` when this block's ``rst_n`` is
-asserted.
+reset cuts short never gets ``eg_tlast``. Its beats can still complete at
+edges R to R + 2, and ``eg_tvalid`` then falls at edge R + 3 without a
+transfer, even where ``rst_n`` is already high again. The RU-side switch must
+therefore discard the partial message of each ``eg_tdest`` at an edge from
+R + 3 through X + 6, for example at X + 3. ``eg_tdata`` holds no defined value
+while ``eg_tvalid`` is low.
 
 numPrbc = 0 after the ECO
 -------------------------
