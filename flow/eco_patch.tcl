@@ -395,7 +395,16 @@ foreach inst $locked {
 estimate_parasitics -placement
 set setup_before [sta::worst_slack -max]
 repair_design
-repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+# repair_timing can stop with RSZ-3006 where it tries a buffer ahead of a
+# frozen load, which dont_touch forbids. It then runs once more without
+# buffering, which leaves sizing and the other moves.
+if {[catch {repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose} message]} {
+  if {![string match *RSZ-3006* $message]} {
+    error $message
+  }
+  puts "repair_timing stopped with $message, and runs again without buffering"
+  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffering -verbose
+}
 set setup_after [sta::worst_slack -max]
 foreach inst $touched {
   $inst setDoNotTouch 0
