@@ -68,6 +68,12 @@ m3    dd87590     final stage      +17.2    0.0          +5.1      0          0 
       and two                      (final   (final       (final                     the changed nets
       successors                   stage)   stage)       stage)                     routed alone, 2
                                                                                     spare buffers
+r7    731c44b,    sign-off,        +23.6    0.0          +2.8      0          0     repaired RTL:
+      layout of   failed drop                                                       9,356 placed,
+      18ae97a     (VSS 2.159%)                                                      62,461 cells
+e4    2ea77b1     ECO patch        +2.4     n/a          n/a       n/a        n/a   ECO on r7: 1,304
+      on r7       (routing         on the                                           cells added, 137
+                  running)         estimate                                         spares used
 ===== =========== ================ ======== ============ ========= ========== ===== ==================
 
 .. toctree::
@@ -90,3 +96,4 @@ m3    dd87590     final stage      +17.2    0.0          +5.1      0          0 
    m1_metal_first_map
    m2_metal_eco
    m3_metal_eco
+   r7_reset_repair
