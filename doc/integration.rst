@@ -15,7 +15,11 @@ clean checkout, taken from its final database in ``build/cps/final/``, the
 sign-off record run or the own checks of that build, as each section says
 (run record of release 1.1). Pins and supply straps are those of the
 floorplan and power-grid stages, and have not moved since run r3, so they
-are also those of release 1.0 (commit 0ae8adf).
+are also those of release 1.0 (commit 0ae8adf). The reset timing of the
+Reset section is that of the repaired RTL (commit a599740), which releases
+1.0 and 1.1 do not carry. Run r7 rebuilt the frozen design on it with the
+same outline, pins and supply straps, and is not signed off (run record of
+run r7).
 
 Views
 -----
