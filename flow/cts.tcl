@@ -233,7 +233,99 @@ foreach root_net $gate_outputs {
     incr split_index
   }
 }
-if {$split_index > 0} {
+
+# clock buffers off the rail ends
+# A row's rails are fed only by the M9 straps that cross its own segment, so
+# between a segment end and its outermost straps they are fed from one side.
+# Two BUFx12 stacked on one rail there, 11.7 um from its via stack, drew 49 uA
+# at full clock rate and gave 15.1 mV of VSS drop. A buffer inside the tree in
+# such an end is therefore moved inward until both of its straps are within
+# the reach below, so that such a pair drops at most 7 mV on the rail. Leaf
+# buffers stay among their registers, because moving them raised the clock
+# pin slew from 53 to 75 ps.
+set strap_reach 5.0
+set reach [expr {round($strap_reach * $dbu)}]
+set straps {}
+foreach net_name {VDD VSS} {
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  lappend straps [lsort -integer $centres]
+}
+
+set segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set rail_end_buffers 0
+foreach root_net $gate_outputs {
+  foreach net [lindex [clock_tree $root_net] 0] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_flop [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} continue
+    lassign [centre $buffer] x y
+    set row_y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    if {![dict exists $segments $row_y]} continue
+
+    # the segment nearest the buffer in its row
+    set nearest {}
+    set nearest_distance {}
+    foreach segment [dict get $segments $row_y] {
+      lassign $segment x0 x1
+      set distance [expr {max($x0 - $x, $x - $x1, 0)}]
+      if {$nearest eq {} || $distance < $nearest_distance} {
+        set nearest $segment
+        set nearest_distance $distance
+      }
+    }
+    lassign $nearest x0 x1
+
+    # the outermost strap of each net inside the segment
+    set low {}
+    set high {}
+    foreach centres $straps {
+      set inside {}
+      foreach centre $centres {
+        if {$centre > $x0 && $centre < $x1} {
+          lappend inside $centre
+        }
+      }
+      if {[llength $inside] == 0} continue
+      lappend low [lindex $inside 0]
+      lappend high [lindex $inside end]
+    }
+    if {[llength $low] < 2} continue
+    set low [tcl::mathfunc::max {*}$low]
+    set high [tcl::mathfunc::min {*}$high]
+
+    set half_width [expr {[[$buffer getMaster] getWidth] / 2}]
+    set target [expr {min(max($x, $low - $reach, $x0 + $half_width), $high + $reach, $x1 - $half_width)}]
+    if {$target == $x && $nearest_distance == 0} continue
+    $buffer setLocation [expr {$target - $half_width}] $row_y
+    $buffer setPlacementStatus PLACED
+    incr rail_end_buffers
+  }
+}
+puts "cts: $rail_end_buffers clock buffers moved in from the rail ends"
+
+if {$split_index > 0 || $rail_end_buffers > 0} {
   detailed_placement
   estimate_parasitics -placement
 }
@@ -559,6 +651,7 @@ puts $report ""
 puts $report "clock buffers           $clock_buffer_count"
 puts $report "hold buffers            $hold_buffer_count"
 puts $report "split leaves            [llength $split_leaves]"
+puts $report "rail end buffers moved  $rail_end_buffers"
 puts $report "standard cells          $cells"
 puts $report "slvt share              [format %.3f [expr {double($slvt) / $cells}]]"
 puts $report ""
