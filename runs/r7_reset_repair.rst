@@ -100,8 +100,46 @@ Only 8 points of the VSS map read over 14 mV, all between x = 73.0 and
 and 72, which share that VSS rail, both at the left end of their rows beside
 a table macro. Release 1.1 read 1.54% on the same grid, with no clock buffer
 there. The miss stands in ``signoff/pending`` until a run with a fix passes.
-No fix was run: a placement rule for clock buffers at row ends beside a
-macro, and a probe of it on the tree stage, are the next step.
+
+The rows there are cut by the table macro's 5 um pin halo into a 21.6 um
+segment (x 72.95 to 94.55 um) that one M9 pair crosses, VDD at 82.4 and VSS
+at 85.2 um, so the VSS rail at y = 21.6 um is fed from one via stack 12.2 um
+from the row end. The tree builder had put both buffers over the halo at
+x = 68.3 um, and legalization moved them to the nearest sites, the row end.
+Together they draw 49 uA there, 84% of the current of the rail left of the
+stack. The next worst VSS point, 13.97 mV (1.996%), is a clump of three
+level-3 tree buffers on one rail at (141.4, 54.0) um.
+
+Commit b62cbbb adds a rule to the tree stage. Every tree buffer that drives
+no register and stands between a row segment's end and the outermost M9
+strap of either supply in that segment, or off the rows, is moved inward
+until both straps are within 5 um, before the stage's legalization. A probe
+of it on r7's placement, with OpenROAD's static analysis of the tree
+database (the M9 pin shapes as sources, plain default activity, the plan's
+SRAM power, so relative figures only), gave:
+
+================================== ============ ============
+Tree stage, r7's placement         731c44b      b62cbbb
+================================== ============ ============
+VSS at the spot, worst             15.91 mV     10.29 mV
+VDD at the spot, worst             10.00 mV     8.67 mV
+die worst VSS, VDD                 16.70, 18.68 16.67, 18.64
+buffers moved                      0            85
+SS register arrival, mean, spread  421.1, 73.0  437.0, 84.6
+FF register arrival spread         43.1 ps      55.7 ps
+clock pin slew at SS               53.2 ps      53.2 ps
+hold buffers of the stage          1,047        1,083
+SS setup, FF hold after the stage  -4.1, -11.5  +4.1, 0.0
+================================== ============ ============
+
+The probe's die worst points lie elsewhere (hold buffers at a row end beside
+the beam map's halo), where the sign-off map, with the workload's activity,
+had none over 14 mV. A first form of the rule that also moved leaf buffers
+(386 of them) raised the clock pin slew to 74.9 ps, over the 60 ps of the
+plan, and was dropped. The rule has not been routed or signed off. It adds
+about 16 ps to the mean arrival and 12 ps to the spread, which the port
+budgets and the SRAM clock offsets, both counted from the tree, must still
+take in a routed run.
 
 Figures
 -------
@@ -156,8 +194,8 @@ the metal ECO design has been laid out on the repaired RTL.
 What was not run
 ----------------
 
-* A fix of the VSS drop, and the sign-off of the ECO and metal ECO designs
-  on the repaired RTL.
+* A routed run with the tree rule of b62cbbb, and the sign-off of the ECO
+  and metal ECO designs on the repaired RTL.
 * The release bars.
 * The hold buffer breakdown (``scripts/hold_buffers``), which is no sign-off
   check.
