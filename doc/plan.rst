@@ -222,7 +222,12 @@ tree nets, the eight whose driver arrival, plus 15 ps for each buffer and
 tried on the placement estimate, and the pin keeps the one that lands
 nearest. The target is the mean SS arrival at the
 registers that write the macro (through any logic, and for the regfile's two
-clocks the registers of its own side), less the SRAM clock offset below. The port constraints
+clocks the registers of its own side), less the SRAM clock offset below. A row's rails are fed only by the M9 straps that cross its own segment, so
+between a segment's end and its outermost straps a rail is fed from one side.
+Tree buffers that drive no register and stand there, or off the rows, are
+moved inward until both straps are within 5 um before legalization, because
+two BUFx12 stacked at such an end beside a table macro read 2.16% of VSS drop
+in run r7. Leaf buffers stay among their registers. The port constraints
 are read again after the tree, so that the port budgets count from the mean
 clock arrival, and setup and hold are repaired at SS and FF. Insertion delay
 and skew are measured by the project's own clock report on the final database
