@@ -136,7 +136,12 @@ The probe's die worst points lie elsewhere (hold buffers at a row end beside
 the beam map's halo), where the sign-off map, with the workload's activity,
 had none over 14 mV. A first form of the rule that also moved leaf buffers
 (386 of them) raised the clock pin slew to 74.9 ps, over the 60 ps of the
-plan, and was dropped. The rule has not been routed or signed off. It adds
+plan, and was dropped. A run of the tree and routing stages with the rule, on r7's placement
+(commit 9687201, 6 threads), reached global route with no overflow and its
+repair at SS setup +4.4 ps and FF hold +5.1 ps on the estimate, against
+-0.9 ps and +5.0 ps in r7 at the same point. Its detailed routing was still
+running when this record was written, so the rule has not been routed to
+the end or signed off. It adds
 about 16 ps to the mean arrival and 12 ps to the spread, which the port
 budgets and the SRAM clock offsets, both counted from the tree, must still
 take in a routed run.
