@@ -94,7 +94,7 @@ $(BUILD)/extract/inputs.sha256: $(BUILD)/route/cps.odb flow/extract.tcl $(SETTIN
 $(BUILD)/extract/cps.spef: $(BUILD)/route/cps.odb $(BUILD)/extract/inputs.sha256
 	$(run_stage) flow/extract.tcl
 
-$(BUILD)/fix/inputs.sha256: $(BUILD)/route/cps.odb $(BUILD)/extract/cps.spef flow/route_fix.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/fix/inputs.sha256: $(BUILD)/route/cps.odb $(BUILD)/extract/cps.spef flow/route_fix.tcl flow/neighbour_nets.tcl $(SETTINGS) $(SDC) FORCE
 	@$(hash_inputs)
 
 $(BUILD)/fix/cps.odb: $(BUILD)/route/cps.odb $(BUILD)/fix/inputs.sha256
@@ -110,7 +110,7 @@ $(BUILD)/reextract/inputs.sha256: $(BUILD)/fix/cps.odb flow/extract.tcl $(SETTIN
 $(BUILD)/reextract/cps.spef: $(BUILD)/fix/cps.odb $(BUILD)/reextract/inputs.sha256
 	$(run_stage) flow/extract.tcl
 
-$(BUILD)/refix/inputs.sha256: $(BUILD)/fix/cps.odb $(BUILD)/reextract/cps.spef flow/route_fix.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/refix/inputs.sha256: $(BUILD)/fix/cps.odb $(BUILD)/reextract/cps.spef flow/route_fix.tcl flow/neighbour_nets.tcl $(SETTINGS) $(SDC) FORCE
 	@$(hash_inputs)
 
 $(BUILD)/refix/cps.odb: $(BUILD)/fix/cps.odb $(BUILD)/refix/inputs.sha256

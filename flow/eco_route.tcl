@@ -21,6 +21,34 @@ if {![llength $dirty]} {
   error "the patch stage left no net to route"
 }
 
+# cells that the router of an earlier session of this stage found without
+# access point (make then runs the stage again), whose nets and those of
+# their neighbours are routed again too, as in the routed repair
+if {[info exists ::env(CPS_NO_ACCESS)]} {
+  source $flow_dir/neighbour_nets.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  set source [open $::env(CPS_NO_ACCESS)]
+  set no_access {}
+  foreach pin [split [string trim [read $source]] \n] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no cell for $pin in $::env(CPS_NO_ACCESS)"
+    }
+    lappend no_access $inst
+  }
+  close $source
+  set listed [dict create]
+  foreach name $dirty {
+    dict set listed $name 1
+  }
+  foreach name [dict keys [lindex [neighbour_nets $no_access] 1]] {
+    if {![dict exists $listed $name]} {
+      lappend dirty $name
+    }
+  }
+  puts "cells without access [llength $no_access], nets to route [llength $dirty]"
+}
+
 global_route -start_incremental
 set remade 0
 foreach name $dirty {
@@ -81,6 +109,7 @@ set routed [design_is_routed -verbose]
 
 set report [open $reports/route.txt w]
 puts $report "nets routed again       $remade"
+puts $report "cells without access    [expr {[info exists no_access] ? [llength $no_access] : 0}]"
 puts $report "router violations       $violations"
 puts $report "antenna violations      $antennas"
 puts $report "all nets routed         $routed"

@@ -50,11 +50,19 @@ $(ECO)/patch/cps.odb: $(BUILD)/final/cps.odb $(ECO)/patch/inputs.sha256
 	CPS_CONES=$(ECO)/cones/cones.txt $(run_stage) flow/eco_patch.tcl
 
 # incremental routing
-$(ECO)/route/inputs.sha256: $(ECO)/patch/cps.odb flow/eco_route.tcl $(SETTINGS) FORCE
+$(ECO)/route/inputs.sha256: $(ECO)/patch/cps.odb flow/eco_route.tcl flow/neighbour_nets.tcl $(SETTINGS) FORCE
 	@$(hash_inputs)
 
+# The router can stop with DRT-1231 at a pin beside the patch, as the routed
+# repair can, and the stage then runs once more in a new session with the
+# cells named.
 $(ECO)/route/cps.odb: $(ECO)/patch/cps.odb $(ECO)/route/inputs.sha256
-	$(run_stage) flow/eco_route.tcl
+	rm -f $(@D)/no_access.txt; \
+	$(run_stage) flow/eco_route.tcl || { \
+	  mv $(@D)/log.txt $(@D)/log_first.txt; \
+	  grep -o 'Pin [^ ]* does not have access point' $(@D)/log_first.txt | cut -d ' ' -f 2 | sort -u > $(@D)/no_access.txt; \
+	  test -s $(@D)/no_access.txt && \
+	  CPS_NO_ACCESS=$(@D)/no_access.txt $(run_stage) flow/eco_route.tcl; }
 
 # extraction, routed repair, final database and views, as for the frozen design
 $(ECO)/extract/inputs.sha256: $(ECO)/route/cps.odb flow/extract.tcl $(SETTINGS) FORCE
@@ -63,7 +71,7 @@ $(ECO)/extract/inputs.sha256: $(ECO)/route/cps.odb flow/extract.tcl $(SETTINGS) 
 $(ECO)/extract/cps.spef: $(ECO)/route/cps.odb $(ECO)/extract/inputs.sha256
 	$(run_stage) flow/extract.tcl
 
-$(ECO)/fix/inputs.sha256: $(ECO)/route/cps.odb $(ECO)/extract/cps.spef flow/route_fix.tcl $(SETTINGS) $(SDC) FORCE
+$(ECO)/fix/inputs.sha256: $(ECO)/route/cps.odb $(ECO)/extract/cps.spef flow/route_fix.tcl flow/neighbour_nets.tcl $(SETTINGS) $(SDC) FORCE
 	@$(hash_inputs)
 
 $(ECO)/fix/cps.odb: $(ECO)/route/cps.odb $(ECO)/fix/inputs.sha256
@@ -75,7 +83,7 @@ $(ECO)/reextract/inputs.sha256: $(ECO)/fix/cps.odb flow/extract.tcl $(SETTINGS) 
 $(ECO)/reextract/cps.spef: $(ECO)/fix/cps.odb $(ECO)/reextract/inputs.sha256
 	$(run_stage) flow/extract.tcl
 
-$(ECO)/refix/inputs.sha256: $(ECO)/fix/cps.odb $(ECO)/reextract/cps.spef flow/route_fix.tcl $(SETTINGS) $(SDC) FORCE
+$(ECO)/refix/inputs.sha256: $(ECO)/fix/cps.odb $(ECO)/reextract/cps.spef flow/route_fix.tcl flow/neighbour_nets.tcl $(SETTINGS) $(SDC) FORCE
 	@$(hash_inputs)
 
 $(ECO)/refix/cps.odb: $(ECO)/fix/cps.odb $(ECO)/refix/inputs.sha256
