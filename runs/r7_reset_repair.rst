@@ -192,9 +192,23 @@ then passed: 137 spare gates used (worst 10.00 um from its cone cell), 1,304
 cells added, 930 frozen cells removed, 1,900 nets to route again, and SS
 setup +2.4 ps on the placement estimate before and after repair. The
 committed ``signoff/cps_eco.frozen.toml`` is the table of that stage's list
-(930 cells). The ECO's routing was still running when this record was
-written, and the metal ECO stages were not reached, so neither the ECO nor
-the metal ECO design has been laid out on the repaired RTL.
+(930 cells).
+
+The ECO's route stage then stopped in the router's first rip-up pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_slice\[1\].u_lane.capture_section\[54\]$_DFF_P_/SE does not have access point
+
+As in the routed repair of r6 and release 1.1, a changed cell beside an old
+wire left a pin of an unchanged flop without access. Commit 279552c gives the
+ECO's route stage the same second session as the routed repair: the nets of
+the cells named and of their neighbours are routed again with the changed
+nets (1,951 nets here). That session was started by hand on e4's patch
+database, with the first session's log, in place of the make rule it adds.
+It was still routing when this record was written. The metal ECO stages were not reached,
+so neither the ECO nor the metal ECO design has been laid out on the
+repaired RTL.
 
 What was not run
 ----------------
