@@ -73,7 +73,13 @@ r7    731c44b,    sign-off,        +23.6    0.0          +2.8      0          0 
       18ae97a     (VSS 2.159%)                                                      62,461 cells
 e4    2ea77b1     ECO patch        +2.4     n/a          n/a       n/a        n/a   ECO on r7: 1,304
       on r7       (routing         on the                                           cells added, 137
-                  running)         estimate                                         spares used
+                  stopped          estimate                                         spares used
+                  unfinished)
+1.2   0480c03,    sign-off,        +10.1    0.0          +3.2      0          0     release: frozen
+      1e8ea82     frozen and       +10.2                 +3.8                       62,590 cells, ECO
+      clean       ECO designs,                                                      1,311 added; metal
+      checkout    release bars                                                      ECO map stopped at
+                                                                                    -59.1 ps estimate
 ===== =========== ================ ======== ============ ========= ========== ===== ==================
 
 .. toctree::
@@ -97,3 +103,4 @@ e4    2ea77b1     ECO patch        +2.4     n/a          n/a       n/a        n/
    m2_metal_eco
    m3_metal_eco
    r7_reset_repair
+   release_1_2

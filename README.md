@@ -10,31 +10,34 @@ stream tagged by RU. It is one flat block in ASAP7 at 1.0625 GHz, with six RU
 lanes and 15 SRAMs.
 
 | Placement, macros named | Routed, signal layers M3 to M7 |
-|---|---|---|---|---|---|
-| ![placement of run r7 with the macros named and the units shaded](runs/pictures/placement_r7.png) | ![routed layout of run r7](runs/pictures/layout_r7.png) |
+|---|---|
+| ![placement of release 1.2's frozen design with the macros named and the units shaded](runs/pictures/placement_1_2.png) | ![routed layout of release 1.2's frozen design](runs/pictures/layout_1_2.png) |
 
-**No design of the current RTL is signed off.** Commits a599740 and 731c44b
-repair two faults of the frozen RTL, which every design of releases 1.0 and
-1.1 carries: a section beat with only its second section, after an idle
-cycle, took the beamId of another row, and a pulse of `rst_n` sampled low at
-one or two edges let a port move while the logic behind it was in reset
-(`doc/design_review.rst`, T1 and T2). Every design is laid out again on the
-repaired RTL. Run r7 rebuilt the frozen design from synthesis with the same
-outline, pins and floorplan. It met timing, passed 28 checks of the sign-off
-command and the six own checks, and failed static drop on VSS at one spot,
-2.159% against 2% (`runs/r7_reset_repair.rst`, `signoff/pending`). The ECO
-stages passed their patch on r7's database (run e4), and neither the ECO nor
-the metal ECO design has been routed or signed off on the repaired RTL yet.
+Release 1.2 (commit 1e8ea82, tag v1.2) holds the frozen and the ECO design,
+laid out again on the RTL with the repairs of commits a599740 and 731c44b,
+and both pass sign-off.
+Every design of releases 1.0 and 1.1 carries two faults that those commits
+repair: a section beat with only its second section, after an idle cycle,
+took the beamId of another row, and a pulse of `rst_n` sampled low at one or
+two edges let a port move while the logic behind it was in reset
+(`doc/design_review.rst`, T1 and T2). One `make signoff THREADS=8` from a
+clean checkout built both designs from synthesis with the same outline,
+pins and floorplan, and the sign-off command's record run and release-bar
+run then passed on each (`runs/release_1_2.rst`).
 
-Release 1.1 is commit 8bc6671 (tag v1.1), signed off for the frozen and the
-ECO design with the release bars (`runs/release_1_1.rst`), and release 1.0
-is commit 0ae8adf (tag v1.0, `runs/release_1_0.rst`). Both stay buildable
-from their own checkouts, and both carry the two faults. The metal ECO
-design, which adds the reMask = 0 rule (`doc/interface.rst`, reMask = 0 after
-the metal ECO) in the metal layers alone on release 1.1's ECO design, passed
-every sign-off check but the record row in run m2 and reached the final stage
-in run m3 (`runs/m2_metal_eco.rst`, `runs/m3_metal_eco.rst`, commit
-7150784). It was never released.
+The metal ECO design, which adds the reMask = 0 rule
+(`doc/interface.rst`, reMask = 0 after the metal ECO) in the metal layers
+alone on the ECO design, is not laid out on the repaired RTL. In release
+1.2's build its map stage stopped, because the spare gates left near four
+lanes after the ECO put the lanes' `clip_live` paths below the stage's
+25 ps setup margin on the placement estimate (-59.1 ps at lane 5). The miss
+stands in `signoff/pending`. The metal ECO design of release 1.1's ECO
+design (runs m2 and m3, commit 7150784) carries both faults and was never
+released.
+
+Release 1.1 is commit 8bc6671 (tag v1.1, `runs/release_1_1.rst`) and
+release 1.0 is commit 0ae8adf (tag v1.0, `runs/release_1_0.rst`). Both stay
+buildable from their own checkouts.
 
 The RTL was frozen at commit 4880dd9, and the outline was fixed then from
 the frozen netlist's measured area, 8,691.7 um2 of standard cells and
@@ -46,43 +49,39 @@ report, a review or a failing test, and goes in as an ECO.
 
 ## Targets
 
-The first figure column is run r7, the frozen design on the repaired RTL,
-from its sign-off run and own checks (`runs/r7_reset_repair.rst`). The other
-columns are of the designs before the repair: release 1.1's record runs and
-own checks (`runs/release_1_1.rst`), and run m2's sign-off run and own checks
-for the metal ECO design (`runs/m2_metal_eco.rst`).
+Figures are from release 1.2's sign-off record runs and own checks
+(`runs/release_1_2.rst`).
 
-| Target | Specification | Frozen design, repaired RTL (run r7) | Frozen design, release 1.1 | ECO design, release 1.1 | Metal ECO design, run m2 on release 1.1 |
-|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +23.6 ps | +12.5 ps | +16.1 ps | +17.2 ps |
-| hold at FF | uncertainty 8 ps | +2.8 ps | +4.8 ps | +5.1 ps | +4.7 ps |
-| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | 3.0514 (ratio 1.017) | 3.0514 | 3.0514 |
-| section accepted to table write | 10 edges | 9 edges, checked by the ``admission`` run | 9 edges, checked by the ``admission`` run | same | same |
-| tick to first egress beat | 9 edges | 7 edges, checked by the ``admission`` run | 7 edges, checked by the ``admission`` run | same | same |
-| cells | about 50,000 | 58,310 synthesized, 62,461 placed | 58,388 synthesized, 62,625 placed | 58,350 synthesized, 62,990 placed | 58,419 synthesized, 62,990 placed, none added |
-| SLVT share | at most 32% of cells | 0.22% | 0.22% | 0.22% | 0.22% |
-| idle standard-cell power | at most 15% of full load | 7.98% (2.336 of 29.260 mW at TT) | 7.87% (2.302 of 29.259 mW at TT) | 7.87% (2.304 of 29.274 mW) | 7.86% (2.304 of 29.296 mW) |
-| static IR drop | at most 2% per rail | VDD 1.71%, **VSS 2.159%, fails** | VDD 1.58%, VSS 1.54% | VDD 1.58%, VSS 1.54% | VDD 1.58%, VSS 1.54% |
-| die area | at most 37,183 um2, 2:1 at 54% starting utilization | same outline, 56.1% routed | 272.70 x 136.35 um, 56.2% routed | same outline, 56.3% | same outline, 56.3% |
-| scan | eight chains within 5% | 8 x 1,471 flops, shift simulation passes | 8 x 1,471 flops, shift simulation passes | same | same |
-| clock tree | clock pin slew at TT at most 60 ps | 41.2 ps; insertion 336 to 414 ps at SS | 37.4 ps; insertion 336 to 419 ps at SS | 37.4 ps; 335 to 420 ps | 37.5 ps; 334 to 420 ps |
-| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 255.6 ps | pass, worst slew 255.2 ps of 320 | pass, worst 255.2 ps | pass, worst 255.3 ps |
-| DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 router violations | pass, 0 | pass, 0 |
-| mutants, coverage | signoff's bars | 29/30 and 19/20; 99.77% lines, 99.13% branches | 29/30 and 19/20; 99.76% lines, 99.13% branches | 29/30 and 19/20; 99.76%, 99.14% | 29/30 and 19/20; 99.76%, 99.14% |
-| hold buffers (respin) | at most 2,390, half of release 1.0 | not counted | 1,634 | | |
-| spare cells (respin) | at most 2% of cell area, a group within 20 um of every lane, builder and arbiter register | 1,584 cells; worst register 16.2 um from a group | 1,584 cells, 1.78%; worst register 16.4 um from a group | same | 72 spare gates and 1 spare buffer used |
-| ECO, frozen pins, outline, macros | unchanged | | | pass: 0 cells moved, 927 removed | |
-| ECO goals | cells added at most 1,800, nets routed again at most 4,000 | | | 1,292 cells (103 spare gates used), 3,032 nets | |
-| metal ECO, frozen base layers, clock tree cells, pins, outline, M8, V7, V8, M9 | unchanged | | | | pass: 0 changes |
-| metal ECO goals | cells added, removed, moved, resized 0; nets routed again at most 400 | | | | 0, 0, 0, 0; 205 nets |
+| Target | Specification | Frozen design | ECO design |
+|---|---|---|---|
+| setup at SS, 0.63 V, 100 C | 941.176 ps, uncertainty 28 ps, 5% OCV | +10.1 ps | +10.2 ps |
+| hold at FF | uncertainty 8 ps | +3.2 ps | +3.8 ps |
+| sustained all-overlap rate | at most 1.02 x LANES / 2 = 3.06 cycles a section | 3.0514 (ratio 1.017) | 3.0514 (ratio 1.017) |
+| section accepted to table write | 10 edges | 9 edges, checked by the ``admission`` run | same |
+| tick to first egress beat | 9 edges | 7 edges, checked by the ``admission`` run | same |
+| cells | about 50,000 | 58,310 synthesized, 62,590 placed | 58,491 synthesized, 62,971 placed |
+| SLVT share | at most 32% of cells | 0.22% | 0.22% |
+| idle standard-cell power | at most 15% of full load | 7.99% (2.341 of 29.319 mW at TT) | 7.99% (2.343 of 29.336 mW) |
+| static IR drop | at most 2% per rail | VDD 1.75%, VSS 1.99% | VDD 1.75%, VSS 1.99% |
+| die area | at most 37,183 um2, 2:1 at 54% starting utilization | 272.70 x 136.35 um, 56.1% routed | same outline, 56.2% |
+| scan | eight chains within 5% | 8 x 1,471 flops, shift simulation passes | same |
+| clock tree | clock pin slew at TT at most 60 ps | 46.8 ps; insertion 342 to 424 ps at SS | 46.8 ps; insertion 342 to 424 ps at SS |
+| electrical | Liberty slew, capacitance and fanout limits | pass, worst slew 254.6 ps of 320 | pass, worst slew 254.6 ps |
+| DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 router violations |
+| mutants, coverage | signoff's bars | 29/30 and 19/20; 99.77% lines, 99.13% branches | 29/30 and 19/20; 99.77% lines, 99.14% branches |
+| hold buffers (respin) | at most 2,390, half of release 1.0 | not counted | |
+| spare cells (respin) | at most 2% of cell area, a group within 20 um of every lane, builder and arbiter register | 1,584 cells; worst register 16.2 um from a group | same |
+| ECO, frozen pins, outline, macros | unchanged | | pass: 0 cells moved, 930 removed |
+| ECO goals | cells added at most 1,800, nets routed again at most 4,000 | | 1,311 cells (137 spare gates used), 3,115 nets |
 
 The SRAMs have typical timing views only, derated by 10%, and no layout, so
-every figure that touches them is an estimate. In release 1.1 the worst
-setup and hold paths of both designs touch no SRAM, and neither do run r7's
-(``in_tdata[13]`` to ``u_ingress.ready_q`` for setup, ``sym_num[3]`` to
-``u_symbol_timer.tick_symbol[3]`` for hold). Run r7's FF hold of +2.8 ps
-passes sign-off but falls short of the +4 ps that release 1.1's respin
-aimed at. Two mutants of the
+every figure that touches them is an estimate. The worst setup and hold
+paths of release 1.2's frozen design touch no SRAM
+(``u_ingress.bypass_select_q`` to ``u_parser.beat_state`` for setup,
+``sym_num[7]`` to ``u_symbol_timer.tick_symbol[7]`` for hold). Its FF hold
+of +3.2 ps passes sign-off but falls short of the +4 ps that release 1.1's
+respin aimed at, and its VSS drop of 1.99% leaves 0.06 mV at three clock
+cells near the die centre (`runs/release_1_2.rst`). Two mutants of the
 sign-off draw survive, one in the ingress queue-empty term
 (`cps_ingress.sv`) and one in the beam-map enable of a failed remote memory
 access (`cps_config.sv`). Neither changes any port, as
