@@ -4,22 +4,20 @@ Integration
 Copernicus-CPS is the downlink C-plane section splitter and merger of one DU
 port of the fronthaul multiplexer, which holds four copies of it. It is one
 flat ASAP7 block, ``cps_top``, of 272.70 x 136.35 um with six RU lanes, 15
-SRAMs and 62,625 placed cells (1,584 of them spare cells), clocked by ``clk`` at 1.0625 GHz (941.176 ps).
+SRAMs and 62,590 placed cells (1,584 of them spare cells), clocked by ``clk`` at 1.0625 GHz (941.176 ps).
 DU messages arrive on the west edge, the RU-side switch takes the egress
 stream on the east edge, and the symbol tick comes in on the south edge.
 Signal wiring stays on M7 and below, and the supply enters only through M9
 straps. What is seen at the ports is specified in the Interface document.
 
-Every figure below is from release 1.1, built by one ``make signoff`` from a
+Every figure below is from release 1.2, built by one ``make signoff`` from a
 clean checkout, taken from its final database in ``build/cps/final/``, the
 sign-off record run or the own checks of that build, as each section says
-(run record of release 1.1). Pins and supply straps are those of the
+(run record of release 1.2). Pins and supply straps are those of the
 floorplan and power-grid stages, and have not moved since run r3, so they
-are also those of release 1.0 (commit 0ae8adf). The reset timing of the
-Reset section is that of the repaired RTL (commit a599740), which releases
-1.0 and 1.1 do not carry. Run r7 rebuilt the frozen design on it with the
-same outline, pins and supply straps, and is not signed off (run record of
-run r7).
+are also those of releases 1.0 (commit 0ae8adf) and 1.1 (commit 8bc6671).
+The reset timing of the Reset section is that of the repaired RTL (commit
+a599740), which release 1.2 carries and releases 1.0 and 1.1 do not.
 
 Views
 -----
@@ -113,7 +111,7 @@ scan_en       1     input     M5    139.836
 ============= ===== ========= ===== ================= ================
 
 These tables and the strap table below were printed from the final database
-of release 1.1 by ``scripts/pin_map.tcl``, and equal those of every run
+of release 1.2 by ``scripts/pin_map.tcl``, and equal those of every run
 since r3::
 
     CPS_IN=build/cps/final/cps.odb openroad -no_splash -exit -threads 4 scripts/pin_map.tcl
@@ -161,18 +159,19 @@ The sign-off command's drop check feeds a net over all of its block pins on
 their highest layer, here the 14 M9 pin shapes of the net, as ideal sources.
 The block's drop therefore counts from the straps downward, and everything
 above them belongs to the top: its grid, its vias onto the straps, and the
-drop along a strap between the top's feed points. In release 1.1 the block
-drew 110.8 mW at TT on the testbench workload, 81.6 mW of it in the SRAMs,
+drop along a strap between the top's feed points. In release 1.2 the block
+drew 110.9 mW at TT on the testbench workload, 81.6 mW of it in the SRAMs,
 which is 158 mA on each rail at 0.7 V, and the drop was:
 
 ==== =============== =============================================== ================ ===============
 Rail Drop            Worst point                                     x, y (um)        Left within 2%
 ==== =============== =============================================== ================ ===============
-VDD  1.58% (11.0 mV) ``u_clock_control.g_domain[5].u_gate.u_icg``     136.32, 68.31    2.95 mV (0.42%)
-VSS  1.54% (10.8 mV) ``clkbuf_leaf_65_clk_regs``                       141.37, 76.68    3.23 mV (0.46%)
+VDD  1.75% (12.2 mV) ``u_clock_control.g_domain[14].u_gate.u_icg``    134.97, 67.77    1.76 mV (0.25%)
+VSS  1.99% (13.9 mV) ``clkbuf_3_5_0_clk_regs``                         141.37, 54.00    0.06 mV (0.01%)
 ==== =============== =============================================== ================ ===============
 
-Release 1.0 read 1.65% and 1.73%, so the share left to the top has grown.
+Release 1.1 read 1.58% and 1.54%, so the share left to the top has shrunk,
+most of all on VSS.
 
 The specification's limit is 2% of 0.7 V (14 mV) on each rail. Static drops
 of the levels add, so a cell of this block sees the top's drop at the strap
@@ -196,25 +195,25 @@ project's clock report on the final database with its SPEF, is:
 ====== ========= ====== ======== ========= ======== ===========
 Corner Sinks     Pins   Min (ps) Mean (ps) Max (ps) Spread (ps)
 ====== ========= ====== ======== ========= ======== ===========
-SS     registers 11,860 335.9    377.6     418.6    82.7
-SS     SRAMs     15     286.6    316.0     402.2    115.6
-FF     registers 11,860 191.5    215.1     248.3    56.8
-FF     SRAMs     15     155.3    175.9     233.4    78.0
+SS     registers 11,863 341.8    384.8     424.1    82.3
+SS     SRAMs     15     292.5    321.1     358.1    65.5
+FF     registers 11,863 191.6    220.0     250.2    58.5
+FF     SRAMs     15     159.1    177.4     204.5    45.4
 ====== ========= ====== ======== ========= ======== ===========
 
 These are latest arrivals, with the 5% late derate of the constraints. Over
-registers and SRAMs together the spread is 132.1 ps at SS and 92.9 ps at FF.
-The SRAM pins arrive 62 ps (SS) and 39 ps (FF) ahead of the registers on
-average, by design. The worst clock pin slew at TT is 37.4 ps.
+registers and SRAMs together the spread is 131.6 ps at SS and 91.1 ps at FF.
+The SRAM pins arrive 64 ps (SS) and 43 ps (FF) ahead of the registers on
+average, by design. The worst clock pin slew at TT is 46.8 ps.
 
 The top's tree balances against the mean arrival from which the port budgets
-count. The sign-off command puts it at 352.6 ps at SS, 255.1 ps at TT and
-201.4 ps at FF, which is the midpoint of the mean early and mean late
-arrivals at the registers (release 1.0: 344.0, 249.2 and 196.8 ps). The
+count. The sign-off command puts it at 359.5 ps at SS, 260.5 ps at TT and
+205.9 ps at FF, which is the midpoint of the mean early and mean late
+arrivals at the registers (release 1.1: 352.6, 255.1 and 201.4 ps). The
 delivered SDC writes every port delay against the clock pin of
-``g_slice[1].u_builder.walk_bits[88]``, whose arrival lies nearest that mean.
-The 306 registers on port paths stand within 26.1 ps of it at SS, 19.0 ps at
-TT and 14.9 ps at FF.
+``u_parser.parsed_section[56]``, whose arrival lies nearest that mean.
+The 306 registers on port paths stand within 17.9 ps of it at SS, 15.5 ps at
+TT and 14.3 ps at FF.
 
 The block was closed with these clock assumptions, which the delivered SDC
 carries:
@@ -277,7 +276,11 @@ Most input ports are registered right behind their pins, so only the pin
 wire, the input buffer and hold buffers stand ahead of the register's setup.
 Four groups of input paths pass logic first. The worst slack of each group,
 and of the ports registered behind their pins, is from the sign-off record
-runs of release 1.1 on the frozen and the ECO design:
+run of release 1.2 on the frozen design and from the sign-off run of its
+``make signoff`` on the ECO design. Those reports name only the worst path
+into each endpoint. Where that path starts at a register, as it does at FF
+for some endpoints of the first and third rows, the group's worst hold path
+was timed with OpenSTA on the design's final database and its FF SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -292,69 +295,71 @@ runs of release 1.1 on the frozen and the ECO design:
    * - ``in_tdata[15:8]``, ``in_tvalid`` and ``in_tlast`` to
        ``u_ingress.ready_q`` and ``u_ingress.mode_q``
      - message type compare, accept, next mode and next ``in_tready``
-     - +12.5 ps
-     - +16.1 ps
-     - +31.2 ps
-     - +29.0 ps
+     - +13.1 ps
+     - +13.9 ps
+     - +35.0 ps
+     - +34.4 ps
    * - ``in_tvalid`` and ``in_tlast`` to ``u_ingress.input_push_q``,
        ``input_section_q``, ``resync_q`` and
        ``u_clock_control.clock_enable[0]``
      - accept and mode, ingress clock request
-     - +180.3 ps
-     - +184.6 ps
-     - +12.5 ps
-     - +10.5 ps
+     - +161.8 ps
+     - +163.4 ps
+     - +15.1 ps
+     - +14.5 ps
    * - ``eg_tready`` to the egress output register (134 flops),
        ``u_egress.output_valid`` and ``u_egress.output_skid_valid``
      - load enable of the output register and its skid
-     - +40.8 ps
-     - +40.2 ps
-     - +52.0 ps
-     - +51.2 ps
+     - +67.3 ps
+     - +67.4 ps
+     - +47.5 ps
+     - +47.4 ps
    * - ``sym_tick`` to ``u_symbol_timer.tick``
      - synchronous reset gate
-     - +195.3 ps
-     - +195.2 ps
-     - +12.0 ps
-     - +10.8 ps
+     - +179.8 ps
+     - +181.1 ps
+     - +15.5 ps
+     - +14.9 ps
    * - ``in_tdata``, ``in_tkeep[0]``, ``in_tkeep[8]`` and ``in_tlast`` to the
        input register (``u_ingress.input_data_q``, ``input_keep_q``,
        ``input_last_q``)
      - none
-     - +284.6 ps
-     - +285.0 ps
-     - +12.4 ps
-     - +10.8 ps
+     - +259.3 ps
+     - +260.6 ps
+     - +13.9 ps
+     - +13.1 ps
    * - ``sym_num`` to ``u_symbol_timer.tick_symbol``
      - none
-     - +159.8 ps
-     - +159.7 ps
-     - +6.3 ps
-     - +5.1 ps
+     - +201.2 ps
+     - +183.2 ps
+     - +3.2 ps
+     - +3.8 ps
 
 Fourteen bits of ``in_tkeep`` reach no register, since only bits 0 and 8
 are read.
 
-The first row holds the block's worst setup path, from ``in_tdata[12]`` to
-``u_ingress.ready_q``, which spends 520.7 ps of the 533 ps west budget (path
-report of the sign-off record run). Its data arrives 451.1 ps after the input
-delay ends. The other 69.6 ps go to the register's setup (20 ps) and to its
-early clock (328.7 ps), which comes 49.6 ps before the late clock of the
-reference register (378.3 ps). Two hold buffers of the input register's
-bit 12 (57.7 ps) stand on this path, ahead of the branch to the decode. On
-the ECO design the same path spends 517.1 ps, with 447.8 ps of data arrival.
+The first row holds the block's worst port path, from ``in_tdata[12]`` to
+``u_ingress.ready_q``, which spends 520.1 ps of the 533 ps west budget (path
+report of the sign-off record run). Only one register of the block,
+``u_parser.beat_state``, has less setup slack (Estimates). Its data arrives
+454.6 ps after the input delay ends. The other 65.5 ps go to the register's
+setup (18.0 ps) and to its early clock (337.5 ps), which comes 47.5 ps
+before the late clock of the reference register (385.0 ps). Three hold
+buffers (97.7 ps) stand on this path between the pin and its input buffer,
+ahead of the branch to the decode. On the ECO design the same path spends
+519.3 ps, with 454.6 ps of data arrival.
 
-An eCPRI MAC may therefore take up to 392.5 ps at SS on ``in_tdata[15:8]``,
-``in_tvalid`` and ``in_tlast`` (396.1 ps on the ECO design), which is its
-380 ps and 12.5 ps more. Data that comes later fails setup inside the block
+An eCPRI MAC may therefore take up to 393.1 ps at SS on ``in_tdata[15:8]``,
+``in_tvalid`` and ``in_tlast`` (393.9 ps on the ECO design), which is its
+380 ps and 13.1 ps more. Data that comes later fails setup inside the block
 at ``u_ingress.ready_q``, so the next value of ``in_tready`` is not assured,
 and with it the ingress flow control of the Interface document. The other
-west inputs keep more than 280 ps beyond their budget, ``eg_tready`` keeps
-40.8 ps (40.2 ps on the ECO design) and the south inputs keep 159.8 ps. The
+west inputs keep more than 250 ps beyond their budget, ``eg_tready`` keeps
+67.3 ps (67.4 ps on the ECO design) and the south inputs keep 179.8 ps. The
 block's Liberty models carry this logic in the setup arcs of the ports, and
-in ``cps_SS.lib`` of the release 1.1 build ``in_tdata[12]`` needs about
-250 ps more setup than ``in_tdata[61]``. The minimum of 0 also puts 640 hold
-buffers behind the input pins, 608 of them behind ``in_tdata``.
+in ``cps_SS.lib`` of the release 1.2 build ``in_tdata[12]`` needs about
+270 ps more setup than ``in_tdata[61]``. The minimum of 0 also puts 702 hold
+buffers behind the input pins, 675 of them behind ``in_tdata``.
 
 Reset
 -----
@@ -435,9 +440,9 @@ the one before it, and a chain of 1,471 flops delivers the complement of what
 entered it 1,471 shifts earlier. The pattern tool must model an inversion between
 every two cells of a chain.
 
-In release 1.1 the shift simulation passed 256 bits through every chain
+In release 1.2 the shift simulation passed 256 bits through every chain
 after 1,471 shifts (the project's own scan check), and the sign-off command
-timed the shift mode with +5,451 ps of setup at SS and +4.8 ps of hold at FF.
+timed the shift mode with +5,452 ps of setup at SS and +3.2 ps of hold at FF.
 
 Estimates
 ---------
@@ -448,10 +453,11 @@ the same view, with a 10% derate. These figures rest on it and are estimates:
 
 * Setup and hold on paths that start or end at an SRAM. The tightest setup
   path is the FIFO read into the parser, from ``u_ingress.u_fifo_low`` to
-  ``u_parser.state_q[0]``, with +37.0 ps at SS (+5.1 ps in release 1.0,
-  before the SRAM clocks were moved ahead). The tightest hold path ends at
-  the beam map's write data (``u_beam_map.g_ram[0].g_config.u_ram.u_macro``
-  pin ``wd_in[13]``) with +4.9 ps at FF (path reports of the final stage).
+  ``u_parser.beat_state``, with +44.4 ps at SS (timed with OpenSTA on the
+  final database, since a path from a register is the worst into that
+  flop). The tightest hold path ends at the beam map's write data
+  (``u_beam_map.g_ram[0].g_config.u_ram.u_macro`` pin ``wd_in[117]``) with
+  +6.1 ps at FF (sign-off record run).
 * The SRAM rows of the insertion delay table, through the clock pin
   capacitance of the view.
 * Power and static drop, as above.
@@ -460,10 +466,11 @@ The Liberty models of the block do not rest on the SRAM views, because no
 port path passes an SRAM. The input paths that pass logic (Port budgets) end
 at flops of the ingress, the egress and the symbol timer.
 Neither do the register insertion delays or the pin and strap positions. In
-release 1.1 the block's worst setup path is the west port path above and its
-worst hold path (+4.8 ps at FF) runs from ``u_parser.parsed_section[11]`` to
-``u_beam_map.bcast_section[11]``, and neither touches an SRAM. The SRAM
-hold paths lie within 0.1 ps of it.
+release 1.2 the block's worst setup path (+10.1 ps at SS) runs from
+``u_ingress.bypass_select_q`` to ``u_parser.beat_state``, and its worst hold
+path (+3.2 ps at FF) is the south port path from ``sym_num[7]`` to
+``u_symbol_timer.tick_symbol[7]``. Neither touches an SRAM, and the tightest
+SRAM paths keep 34.3 ps more setup and 2.8 ps more hold.
 
 ECO design
 ----------
@@ -472,16 +479,16 @@ The ECO changes the section-end calculation in each lane, so that numPrbc = 0
 means the rest of the carrier from startPrbc (Interface document, numPrbc = 0
 after the ECO), and changes nothing at the ports. Its outline, pins, supply
 straps, port budgets and macro placement are those of the frozen design, so
-the pin and strap tables above hold for it. Inside, it replaces 927 gates of
-the six lanes' clip logic with 1,392 cone cells, 103 of them spare gates
-that stood within 10 um, and the routed repair adds three hold buffers. In
-release 1.1 it passed sign-off with SS setup +16.1 ps and FF hold +5.1 ps,
-against +12.5 and +4.8 ps for the frozen design. Its drop (VDD 1.58%, VSS
-1.54%), clock insertion (334.7 to 419.5 ps at SS for registers), port skew
-(26.8 ps at SS) and power (110.8 mW) are those of the frozen design within
-1.2 ps and 0.1 mW. Its delivered SDC writes the port delays against
-``g_slice[0].u_builder.walk_bits[93]``, the register nearest its own mean
-arrival. Its views land in ``build/cps_eco/views/`` under the same names.
+the pin and strap tables above hold for it. Inside, it replaces 930 gates of
+the six lanes' clip logic with 1,441 cone cells, 137 of them spare gates that
+stood within 10 um, and the routed repair adds seven hold buffers. In release
+1.2 it passed sign-off with SS setup +10.2 ps and FF hold +3.8 ps, against
++10.1 and +3.2 ps for the frozen design. Its drop (VDD 1.75%, VSS 1.99%),
+clock insertion (342.2 to 424.2 ps at SS for registers), port skew (17.5 ps
+at SS) and power (110.9 mW) are those of the frozen design within 0.4 ps and
+0.1 mW. Its delivered SDC writes the port delays against
+``u_egress.node_beat[53]``, the register nearest its own mean arrival. Its
+views land in ``build/cps_eco/views/`` under the same names.
 
 Metal ECO design
 ----------------
@@ -496,10 +503,12 @@ for it, and so does every port budget, since no port path passes a changed
 net. ``make metal-views`` writes its views into ``build/cps_metal_eco/views/``
 under the same names as the other designs'.
 
-The change reconnects 72 spare gates of 18 spare groups, the tie nets of
-those groups, and two spare buffers for slew (one in run m2), and routes the
-changed nets again. A respin of the ECO design's masks therefore needs new
-masks only for the layers that the route changes:
+Runs m2 and m3 made the change on the ECO database of release 1.1, and the
+figures of this section are theirs. The change reconnects 72 spare gates of
+18 spare groups, the tie nets of those groups, and two spare buffers for slew
+(one in run m2), and routes the changed nets again. A respin of the ECO
+design's masks therefore needs new masks only for the layers that the route
+changes:
 
 ===== =================================== ====================================
 Layer Nets changed, run m3 (final stage)  Nets changed, run m2 (sign-off run)
