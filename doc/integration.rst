@@ -504,7 +504,9 @@ net. ``make metal-views`` writes its views into ``build/cps_metal_eco/views/``
 under the same names as the other designs'.
 
 Runs m2 and m3 made the change on the ECO database of release 1.1, and the
-figures of this section are theirs. The change reconnects 72 spare gates of
+figures of this section are theirs. Release 1.2 holds no metal ECO design,
+because on its ECO database the map stage missed its setup margin (run
+record of release 1.2). The change reconnects 72 spare gates of
 18 spare groups, the tie nets of those groups, and two spare buffers for slew
 (one in run m2), and routes the changed nets again. A respin of the ECO
 design's masks therefore needs new masks only for the layers that the route
