@@ -148,7 +148,14 @@ compare the figures with that record and allow no open item:
 
    record   SIGNOFF PASS cps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    release  SIGNOFF PASS cps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-ECO_RECORD
+   record   SIGNOFF PASS cps_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   release  SIGNOFF PASS cps_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen design's record run ended at 15:13 and its release run at
+15:46. The ECO's two runs ran side by side, the record run writing
+``runs/signoff.csv`` at 16:34:46 and the release run, whose ``record``
+check passed 18 of 18 items against those rows, ending at 16:48:42. Every
+pending row is of the metal ECO design, which these runs do not read.
 
 Figures
 -------
